@@ -1,0 +1,288 @@
+Gopak-WMF specification
+=======================
+
+Gopak-WMF refines a dense optical-flow field. Each vector is replaced by
+the weighted median of its 5x5 neighbourhood, where the weights come from
+the luma guide and occluded neighbours weigh nothing. The block runs at
+1.5 GHz on ASAP7 and is built as two levels: the top ``wmf_top``, which
+holds the input, the line buffers, window assembly, the column broadcast,
+the in-order output and the configuration ring, and the tile
+``wmf_tile``, hardened once and placed twelve times.
+
+The ports, registers, function and reset behaviour are given in the
+interface note. This note covers how the design meets them.
+
+Throughput
+----------
+
+A tile costs five candidates at a time, one in each of its ``LANES = 5``
+lanes, so a pixel takes five rounds of five cycles. Twelve tiles finish
+12/25 pixels a cycle, 720 Mpx/s at 1.5 GHz.
+
+The cameras need one 3840x2160 frame and six 1920x1280 frames every 33.3
+ms, which is 23.04 Mpx a frame set and 691.2 Mpx/s. At 25/12 cycles a
+pixel that is 48.00 M cycles, and the two fill lines of each frame add
+2 x 3840 + 6 x 2 x 1920 = 30,720 cycles. The frame set then needs 1.441
+GHz, 3.9% below the clock. Line and frame turnaround must therefore cost
+no bubble per pixel, and the tile pipeline's drain at each frame end
+(about 60 cycles) is negligible.
+
+Pixels go to tiles round-robin by their index in the frame, starting at
+tile 0 for each frame. Each tile finishes its own pixels in order, so the
+collector takes results from tile 0, 1, 2 and so on, and needs only one
+result register per tile.
+
+Top pipeline
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - work
+   * - I
+     - ``wmf_input``, ``wmf_window``
+     - a column is issued: the skid buffer gives the pixel, the window
+       unit checks the tile credits and loads the line buffers' address
+       flops
+   * - I + 1
+     - ``wmf_linebuf``
+     - the four macros of the column's parity are read
+   * - I + 2
+     - ``wmf_linebuf``
+     - read data lands in the capture flops; the oldest row's macro is
+       written with the new pixel
+   * - I + 3
+     - ``wmf_window``
+     - vertical replication and column assembly (165 bits), slot masks
+   * - I + 4, I + 5
+     - ``wmf_bcast``
+     - two broadcast stages in the horizontal channels
+   * - I + 6
+     - ``wmf_tile``
+     - the tile's input flops
+
+A column can be issued every cycle. The issue decision is the only place
+where the column stream waits, so everything after it is a fixed-latency
+pipeline with no stall.
+
+Columns and windows
+~~~~~~~~~~~~~~~~~~~
+
+Input pixel ``(x, y)`` issues column ``x`` of output row ``r = y - 2``.
+The four line buffers give rows ``y - 4`` to ``y - 1`` of that column,
+and the fifth row is the pixel itself. Window row ``k`` (0 at the top)
+takes row ``clamp(r - 2 + k, 0, H - 1)``. During input, rows below 0 are
+replaced by row 0. During the flush, rows past ``H - 1`` are replaced by
+row ``H - 1``. Row ``s`` is stored in line buffer ``s mod 4``.
+
+Column ``c`` serves output pixels ``c - 2`` to ``c + 2`` of its row. For
+output pixel ``p``, window column ``j`` takes input column ``clamp(p - 2
++ j, 0, W - 1)``, so the top sends each tile a slot mask that names the
+window columns that the beat fills. The beat that fills window column 4
+carries the last flag. At ``x = 0`` the beat opens three windows (pixels
+0, 1 and 2), and elsewhere it opens at most one (pixel ``x + 2``).
+
+Each tile holds one credit. A column is issued only when every tile in
+which it opens a window holds its credit, and it takes those credits.
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+At full rate a column leaves every 25/12 cycles, and the window that a
+tile opens next lies twelve pixels on, eight columns after the last
+column of its current window. The credit must therefore return within
+16 cycles of that last column's issue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles after issue
+     - step
+   * - 6
+     - last beat in the tile's input flops
+   * - 7
+     - captured in column 4 of the capture bank
+   * - 9
+     - weights of column 4 in the capture bank
+   * - 10
+     - banks swap, when the compute bank is free
+   * - 11
+     - ``col_credit`` flop
+   * - 12, 13
+     - return flop and credit register in the top
+   * - 13
+     - the credit can be taken by the next issue
+
+The weight unit works a column at a time as the beats arrive, once the
+centre's column has been captured, so no more than two columns are left
+when the last beat lands. The loop is held by an assertion in both
+benches.
+
+Line buffers
+------------
+
+Each of the four line buffers holds 3,840 pixels split by column parity
+over two ``fakeram7_2048x39`` macros, at address ``x >> 1``. Bits 32:0
+hold the pixel, and 38:33 are written as 0 and never read. The eight
+macros are named by line buffer and parity (``u_lb0_even`` to
+``u_lb3_odd``) and sit behind the wrapper ``wmf_sram_2048x39``.
+
+A column reads its parity's four macros in one cycle, and writes the
+oldest of them with the new pixel in the next cycle, while the other
+parity's macros serve the next column. The line width counts pixel pairs,
+so every line has an even number of pixels, and parity alternates across
+line ends, into the flush and into the next frame. No macro is ever read
+and written in one cycle. The wrapper asserts this in simulation.
+
+Every read data bit lands in a flop beside the macro's pins with no logic
+between, and address, data and enables come from flops in the same pin
+channel. The macro's clock-to-output of 218 ps comes from a typical-only
+view, so it is timed with 10% derate (240 ps), and its 50 ps setup and
+hold hold at every corner.
+
+Tile
+----
+
+The tile has a capture bank, a compute bank, a weight unit, five lanes
+and a running argmin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - holds
+   * - ``wmf_window_store``
+     - capture bank (5 columns x 165 bits, 25 weights), compute bank (25
+       vectors of 24 bits, 25 weights of 6 bits, the all-zero flag)
+   * - ``wmf_weight``
+     - working copies of both LUTs, five weights a cycle
+   * - ``wmf_lane``
+     - five ``wmf_pair`` units, the column sum and a 24-bit accumulator
+   * - ``wmf_argmin``
+     - the least cost so far and its index, the result register
+
+Weights are computed per capture-bank column, five a cycle, in column
+order, from the moment the centre column is present. Stage one takes
+``|dY|``, saturates it to 63 and reads the range LUT. Stage two
+multiplies by the spatial entry, rounds, saturates and masks. The
+all-zero flag is the OR of the 25 weights, inverted.
+
+Costing
+~~~~~~~
+
+In round ``r`` (0 to 4), lane ``l`` costs candidate ``5 r + l``. In cycle
+``j`` of the round every lane takes window column ``j``: pair unit ``i``
+forms ``w(i, j) * (|cx - nx| + |cy - ny|)`` for the neighbour in row
+``i``, the lane adds the five products, and the accumulator adds the sum
+(or starts from it in cycle 0). After five cycles the accumulator holds
+the candidate's cost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - pair unit and lane
+     - width
+   * - 1
+     - component differences
+     - 13 bits each
+   * - 2
+     - absolute values and their sum
+     - 13 bits
+   * - 3, 4
+     - product with the weight
+     - 19 bits
+   * - 5, 6
+     - column sum of five products
+     - 22 bits
+   * - 7
+     - accumulate, a one-cycle loop
+     - 24 bits
+
+The accumulator loop is one 24-bit addition and the start-or-add mux.
+Synthesis may retime the pair units' stages, never across that loop or a
+port flop.
+
+The argmin takes the five costs of each round and compares them in
+raster order against the least so far, replacing it only on a strictly
+smaller cost, so ties keep the lowest index. After round 4 the result is
+the winning vector and index, or the centre and 12 when the all-zero flag
+is set.
+
+The sequencer starts a pixel (swaps the banks) only when a complete
+window has its weights, the previous pixel's last round has been issued,
+and at most one earlier result is still waiting for the result token.
+Back to back, pixels start 25 cycles apart.
+
+Clock gating
+------------
+
+Every clock gate is ``wmf_clock_gate``, a wrapper of the kit's ICG cell
+with its test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gated registers
+     - enable
+   * - tile LUT copies
+     - a configuration write
+   * - capture bank columns
+     - a beat for that column
+   * - compute bank
+     - the swap
+   * - lanes and argmin
+     - a pixel in the costing pipeline
+   * - registers of record
+     - a ring write
+   * - counter snapshots
+     - the snapshot bit
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 0.667 ns
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and
+``shift`` (both 1). Timing is closed at SS 0.63 V 100 C for setup and at
+SS and FF for hold, with 20 ps setup and 8 ps hold uncertainty and 5%
+OCV.
+
+The two clocks meet only in the ring's command crossing. The ring side
+holds the command in flops and raises a request level. The core
+synchronizes it with ``wmf_sync``, executes the access in one cycle,
+holds the reply in flops and raises an acknowledge level, which the ring
+side synchronizes back. Each side lowers its level after seeing the
+other's, and the ring side raises a new request only once the
+acknowledge is low. The data crossing is qualified by the synchronized
+levels and is bounded by ``set_max_delay`` with a written reason, never
+by a clock group.
+
+Each reset passes through ``wmf_reset_sync`` (two flops, bypassed from
+the pin in test mode). No ASAP7 scan flop has an asynchronous reset, so
+every other register resets synchronously.
+
+Scan
+----
+
+Scan is full. The tile has six chains, and the top four. Top chain ``k``
+runs through the six chains of each of tiles ``3k``, ``3k + 1`` and
+``3k + 2`` in series, which the top's RTL wires, and then through a
+quarter of the top's own flops, which scan insertion adds. A chain that
+changes clock passes a lockup latch.
