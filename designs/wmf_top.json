@@ -1,0 +1,58 @@
+{
+  "top": "wmf_top",
+  "files": [
+    "rtl/wmf_clock_gate.v",
+    "rtl/wmf_sync.v",
+    "rtl/wmf_reset_sync.v",
+    "rtl/wmf_pair.v",
+    "rtl/wmf_lane.v",
+    "rtl/wmf_weight.v",
+    "rtl/wmf_window_store.v",
+    "rtl/wmf_argmin.v",
+    "rtl/wmf_tile.v",
+    "rtl/wmf_sram_2048x39.v",
+    "rtl/wmf_input.v",
+    "rtl/wmf_linebuf.v",
+    "rtl/wmf_window.v",
+    "rtl/wmf_bcast.v",
+    "rtl/wmf_collect.v",
+    "rtl/wmf_ring.v",
+    "rtl/wmf_regs.v",
+    "rtl/wmf_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.667, "target_ns": 0.667},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "wmf_top_tb",
+    "files": ["tb/wmf_top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/top"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=narrow",
+      "+test=width14",
+      "+test=backpressure",
+      "+test=reload",
+      "+test=eofmid",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/wmf_model.py",
+  "macros": ["fakeram7_2048x39"],
+  "platform": "asap7",
+  "flow": {"config": "flow/wmf_top/settings.tcl", "sdc": ["constraints/wmf_top.sdc"]},
+  "goal": {"figure": "bench_mpx_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
