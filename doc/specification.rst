@@ -286,3 +286,30 @@ runs through the six chains of each of tiles ``3k``, ``3k + 1`` and
 ``3k + 2`` in series, which the top's RTL wires, and then through a
 quarter of the top's own flops, which scan insertion adds. A chain that
 changes clock passes a lockup latch.
+
+Clock tree
+----------
+
+The top's tree reaches three kinds of sink: its own registers, the
+SRAMs' clock pins and the tiles' clock pins, behind which each tile has
+its own tree. The SRAMs hang on the register tree, and the tiles' pins
+are balanced with the tile's own insertion delay, so that flat timing
+across both levels sees registers on both sides of a boundary clocked
+together.
+
+The flow-in and refined-out port flops are the exception. Their budgets
+count from the clock's arrival at those flops, and the flow-in source
+has no pipeline stage of its own, so these flops get an early branch of
+the tree with a bounded insertion delay. The integration notes give the
+arrival at the port flops for each corner, which the source must match.
+
+Power
+-----
+
+The tile is fed at its M6 pins and may drop 0.5% inside. The top carries
+the supply from M9 bumps down to the tiles' M6 pins, the SRAMs and its
+own rows, and may drop 2.5%. The two add up to the 3% that each rail is
+allowed. The top's analysis loads every tile instance with the power of
+the tile's own workload and every SRAM with 4 mW, the estimate that the
+SRAM's abstract model allows, so a figure that rests on it is an
+estimate.

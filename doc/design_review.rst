@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working concrete cases through the requirements and the plan. A
+second round of cases came later from a reading of the plan alone. Each
+finding below is a failing case against the plan as it then stood, with
+the fix that the specification now carries and the test or run that
+covers it. The status column says whether that test or run exists and
+passes at the commit named in the README's results table.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - R1
+     - With an odd line width (9 pixels), pixel 8 writes the even
+       macros in the cycle in which pixel 0 of the next line reads
+       them. The same happens at the start of the flush.
+     - high
+     - The line width register counts pixel pairs, so parity alternates
+       across line ends and into the flush.
+     - Top bench runs ``narrow`` (width 8, back-to-back input across
+       line ends and into the flush) and ``width14``; the assertion in
+       ``wmf_sram_2048x39``.
+     - see README
+   * - R2
+     - A configuration write held per frame lets one write land at each
+       frame boundary, so a LUT reload takes 70 frames and ring reads
+       wait a whole frame.
+     - medium
+     - Writes land in the registers of record at once. A commit bit
+       applies the whole set at the next frame boundary.
+     - Top bench run ``reload`` (old set for the current frame, new set
+       in full for the next, ring reads during a frame).
+     - see README
+   * - R3
+     - A steady-state rate on 1,920-pixel lines never sees fill, flush,
+       a width change or 3,840-pixel lines, so turnaround loss above the
+       4% margin would go unseen.
+     - medium
+     - The workload streams whole frames of both widths with a width
+       change and measures line time and per-frame overhead per width.
+     - Top bench run ``workload``, ``FIGURE mpx_per_s`` against the goal
+       of 691.2.
+     - see README
+   * - R4
+     - A flow-in beat taken at the edge where an asynchronously asserted
+       reset clears the skid buffer is lost although the source counts
+       it as taken.
+     - high
+     - Resets act synchronously. The port's handshake flops clear one
+       cycle before the logic behind them.
+     - Top bench run ``reset_core`` (reset in every cycle of a flow-in
+       burst and of a refined-out stall, at the minimum length, and an
+       access in the first cycle after).
+     - see README
+   * - R5
+     - Bringing the tiles' 72 chains out beside the top's own four gives
+       76 chains at the top.
+     - medium
+     - Top chain ``k`` runs through the six chains of tiles ``3k`` to
+       ``3k + 2`` and a quarter of the top's flops.
+     - The floorplan check's chain count at both levels; the scan shift
+       simulation through every chain (not yet written).
+     - partly
+   * - R6
+     - A ring frame that starts right after the ring reset releases
+       loses its first bits in the reset synchronizer.
+     - medium
+     - ``ring_rst_n`` is driven on ``ring_clk``, its release takes two
+       cycles, and ``ring_in`` passes the same two flops.
+     - Top bench run ``reset_ring`` (a command in the first cycle after
+       the release, and the ring reset in each cycle of a command
+       crossing).
+     - see README
+   * - R7
+     - Four 70 um tile rows and three 12 um channels need 316 um against
+       312 um, and results had no route east over the tiles, where only
+       M7 (vertical) is free.
+     - medium
+     - The outline is derived from the real tile. Results run east along
+       the horizontal channels on M4 and M6, with tracks counted per
+       channel.
+     - The top's floorplan and placement, the floorplan check;
+       global route without overflow (not yet run).
+     - partly
+   * - R8
+     - Signing off the tile through the top's bench simulates twelve
+       gate-level tiles, about 290,000 cells, past what the sign-off
+       fits on this machine.
+     - high
+     - The tile has its own self-checking bench on its ports, from the
+       same reference model.
+     - Tile bench; a whole sign-off run of ``wmf_tile`` (not yet run).
+     - partly
+   * - R9
+     - If every column needed a credit in each tile that takes it, the
+       second column of each window would wait for a credit that only
+       returns when the window moves to compute.
+     - medium
+     - Only the column that opens a window takes the credit, and it
+       returns within 16 cycles of issue.
+     - Tile bench assertion on the credit bound; the workload's measured
+       rate.
+     - see README
+   * - R10
+     - The product and column-sum stages need about 700 ps in RVT at SS
+       against about 616 ps available.
+     - medium
+     - Both get a second pipeline stage in the RTL.
+     - Placed timing of the tile at SS; the Vt mix after recovery (not
+       yet run).
+     - partly
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - S1
+     - A commit that arrives while frame N's last results wait on
+       refined-out back-pressure, after frame N + 1 has started to fill
+       the line buffers, changes the line width inside frame N + 1.
+     - high
+     - The first pixel of a frame is taken only after the previous
+       frame's last result has left, so a frame boundary is a state of
+       the top and no frame can be in progress across it. A commit is
+       applied only in that state.
+     - Top bench run ``reload``, with commits around the boundary under
+       back-pressure.
+     - see README
+   * - S2
+     - The top's static drop analysis counts 4 mW for each SRAM but
+       nothing for the twelve tiles, whose current flows through the
+       top's M8 and M9.
+     - high
+     - Each tile instance is loaded in the top's analysis with the power
+       of the tile's own sign-off run on its workload, applied at its M6
+       supply pins.
+     - The top's sign-off drop check (not yet run).
+     - not built
+   * - S3
+     - The flow-in budget of 434 ps outside leaves 213 ps from the clock
+       pin of the port flops, but the tree balanced to the tiles' inner
+       sinks may reach those flops 200 ps late, and integration is given
+       no arrival time.
+     - medium
+     - The flow-in and refined-out port flops get their own early branch
+       of the top's clock tree with a bounded insertion delay, and the
+       integration notes publish the arrival at those flops per corner.
+     - The clock tree stage's report of port-flop insertion and the
+       sign-off port budgets (not yet run).
+     - not built
