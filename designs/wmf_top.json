@@ -9,6 +9,7 @@
     "rtl/wmf_weight.v",
     "rtl/wmf_window_store.v",
     "rtl/wmf_argmin.v",
+    "rtl/wmf_sequencer.v",
     "rtl/wmf_tile.v",
     "rtl/wmf_sram_2048x39.v",
     "rtl/wmf_input.v",
@@ -22,16 +23,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.667, "target_ns": 0.667},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.667,
+      "target_ns": 0.667
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wmf_top_tb",
-    "files": ["tb/wmf_top_tb.sv"],
+    "files": [
+      "tb/wmf_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/top"],
+    "data": [
+      "tests/cases/top"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -50,9 +73,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/wmf_model.py",
-  "macros": ["fakeram7_2048x39"],
+  "macros": [
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/wmf_top/settings.tcl", "sdc": ["constraints/wmf_top.sdc"]},
-  "goal": {"figure": "bench_mpx_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/wmf_top/settings.tcl",
+    "sdc": [
+      "constraints/wmf_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpx_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
