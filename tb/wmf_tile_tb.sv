@@ -169,8 +169,9 @@ module wmf_tile_tb;
         fail("res_data is unknown with res_valid");
     end
 
-    // Quiet during reset
-    if (reset_edges >= 4) begin
+    // Quiet during reset, and nothing judged before reset has acted
+    if (!outputs_live) begin
+    end else if (reset_edges >= 4) begin
       if (col_credit === 1'b1)
         fail("col_credit pulses during reset");
       if (res_valid === 1'b1)
