@@ -18,6 +18,7 @@
     "rtl/wmf_bcast.v",
     "rtl/wmf_collect.v",
     "rtl/wmf_ring.v",
+    "rtl/wmf_counter.v",
     "rtl/wmf_regs.v",
     "rtl/wmf_top.v"
   ],
