@@ -75,7 +75,8 @@
   "spec": "doc/specification.rst",
   "model": "model/wmf_model.py",
   "macros": [
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "wmf_tile"
   ],
   "platform": "asap7",
   "flow": {
