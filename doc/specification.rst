@@ -100,25 +100,32 @@ column of its current window. The credit must therefore return within
 
    * - cycles after issue
      - step
+   * - 5
+     - last beat at the tile's ports
    * - 6
      - last beat in the tile's input flops
    * - 7
-     - captured in column 4 of the capture bank
+     - weight stage one, reading the input flops for the last column
+   * - 8
+     - last weights in the capture bank
    * - 9
-     - weights of column 4 in the capture bank
+     - banks swap and the ``col_credit`` flop is loaded, when the
+       compute bank is free
    * - 10
-     - banks swap, when the compute bank is free
+     - return flop in the top
    * - 11
-     - ``col_credit`` flop
-   * - 12, 13
-     - return flop and credit register in the top
-   * - 13
      - the credit can be taken by the next issue
 
+This is the case of beats spaced at the full rate. When the window's
+beats arrive one a cycle, the weight unit is up to two columns behind and
+the credit can be taken at cycle 13. At the right border the last beat
+carries window columns 2 to 4 and the centre arrives with it, so three
+columns remain and the credit can be taken at cycle 15, still within 16.
+
 The weight unit works a column at a time as the beats arrive, once the
-centre's column has been captured, so no more than two columns are left
-when the last beat lands. The loop is held by an assertion in both
-benches.
+centre's column has been captured. The tile bench asserts the bound at
+the tile's ports, and the top bench's sustained rate shows the whole
+loop.
 
 Line buffers
 ------------
