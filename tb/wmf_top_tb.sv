@@ -1,0 +1,1241 @@
+`timescale 1ns/1ps
+
+module wmf_top_tb;
+
+  // CLOCKS
+  realtime period_ns;
+  logic    clk = 1'b0;
+  logic    ring_clk = 1'b0;
+
+  initial begin
+    realtime high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.667;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts off the core clock's grid, so the edges drift.
+  initial begin
+    #3.217;
+    forever #5 ring_clk = ~ring_clk;
+  end
+
+  // DUT
+  logic        rst_n = 1'b0;
+  logic        flow_in_valid = 1'b0;
+  wire         flow_in_ready;
+  logic [63:0] flow_in_data = '0;
+  wire         refined_out_valid;
+  logic        refined_out_ready = 1'b0;
+  wire  [31:0] refined_out_data;
+  logic        ring_rst_n = 1'b0;
+  logic        ring_in = 1'b0;
+  wire         ring_out;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [3:0]  scan_in = '0;
+  wire  [3:0]  scan_out;
+
+  wmf_top dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .flow_in_valid     (flow_in_valid),
+    .flow_in_ready     (flow_in_ready),
+    .flow_in_data      (flow_in_data),
+    .refined_out_valid (refined_out_valid),
+    .refined_out_ready (refined_out_ready),
+    .refined_out_data  (refined_out_data),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .ring_in           (ring_in),
+    .ring_out          (ring_out),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // RUN STATE
+  string  test_name;
+  int     seed;
+  int     errors = 0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // REGISTER MAP
+  localparam logic [7:0] CONTROL    = 8'h00;
+  localparam logic [7:0] STATUS     = 8'h01;
+  localparam logic [7:0] LINE_WIDTH = 8'h02;
+  localparam logic [7:0] PIXELS_IN  = 8'h04;
+  localparam logic [7:0] PIXELS_OUT = 8'h06;
+  localparam logic [7:0] FRAMES     = 8'h08;
+  localparam logic [7:0] STALLS     = 8'h0A;
+  localparam logic [7:0] RANGE_LUT  = 8'h40;
+  localparam logic [7:0] SPATIAL    = 8'h80;
+
+  function automatic logic [15:0] reset_value(input int address);
+    if (address == LINE_WIDTH)
+      return 16'd1920;
+    if (address >= RANGE_LUT && address < RANGE_LUT + 64)
+      return 16'(63 - (address - RANGE_LUT));
+    case (address)
+      SPATIAL + 0: return 16'd15;
+      SPATIAL + 1: return 16'd12;
+      SPATIAL + 2: return 16'd10;
+      SPATIAL + 3: return 16'd7;
+      SPATIAL + 4: return 16'd6;
+      SPATIAL + 5: return 16'd4;
+      default:     return 16'd0;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] stored_width(input logic [15:0] value);
+    if (value < 4)
+      return 16'd4;
+    if (value > 1920)
+      return 16'd1920;
+    return value;
+  endfunction
+
+  // Registers of record and the working set, as the bench expects them
+  logic [15:0] record [0:255];
+  logic [15:0] working [0:255];
+
+  task automatic registers_to_reset();
+    for (int a = 0; a < 256; a++) begin
+      record[a] = reset_value(a);
+      working[a] = reset_value(a);
+    end
+  endtask
+
+  // CASE FILES
+  // Cases can be appended, so one stream can cross from one case into the
+  // next with the commit that the change needs.
+  localparam int BEAT_LIMIT = 40000;
+  localparam int FRAME_LIMIT = 16;
+
+  logic [63:0] file_in [0:BEAT_LIMIT];
+  logic [31:0] file_out [0:BEAT_LIMIT];
+  logic [31:0] file_cfg [0:FRAME_LIMIT * 72];
+  logic [63:0] in_beats [0:BEAT_LIMIT];
+  logic [31:0] out_beats [0:BEAT_LIMIT];
+  logic [15:0] frame_cfg [0:FRAME_LIMIT - 1][0:71];
+  int          frame_count = 0;
+  int          frame_first [0:FRAME_LIMIT];
+  string       case_name;
+
+  task automatic append_case(input string name);
+    int frames;
+    int next;
+    file_in[0] = 'x;
+    file_out[0] = 'x;
+    file_cfg[0] = 'x;
+    $readmemh({"tests/cases/top/", name, ".cfg.hex"}, file_cfg);
+    $readmemh({"tests/cases/top/", name, ".in.hex"}, file_in);
+    $readmemh({"tests/cases/top/", name, ".out.hex"}, file_out);
+    if ($isunknown(file_cfg[0]) || file_cfg[0] == 0 || frame_count + file_cfg[0] > FRAME_LIMIT)
+      $fatal(1, "case %s: configuration file missing or too long", name);
+    if ($isunknown(file_in[0]) || $isunknown(file_out[0]) || file_in[0] != 64'(file_out[0]))
+      $fatal(1, "case %s: beat files missing or of different lengths", name);
+    frames = int'(file_cfg[0]);
+    next = frame_count == 0 ? 1 : frame_first[frame_count];
+    if (next + int'(file_in[0]) > BEAT_LIMIT)
+      $fatal(1, "case %s: too many beats", name);
+    for (int i = 1; i <= int'(file_in[0]); i++) begin
+      in_beats[next + i - 1] = file_in[i];
+      out_beats[next + i - 1] = file_out[i];
+    end
+    for (int f = 0; f < frames; f++) begin
+      for (int j = 0; j < 72; j++)
+        frame_cfg[frame_count][j] = 16'(file_cfg[1 + 72 * f + j]);
+      frame_first[frame_count] = next;
+      next += int'(frame_cfg[frame_count][0]);
+      frame_count++;
+    end
+    frame_first[frame_count] = next;
+    if (next - frame_first[frame_count - frames] != int'(file_in[0]))
+      $fatal(1, "case %s: frames hold %0d beats, files %0d", name,
+             next - frame_first[frame_count - frames], file_in[0]);
+    case_name = case_name == "" ? name : {case_name, "+", name};
+    $display("case %s: %0d frames, %0d beats", name, frames, file_in[0]);
+  endtask
+
+  task automatic load_case(input string name);
+    keep_file_order();
+    frame_count = 0;
+    case_name = "";
+    append_case(name);
+  endtask
+
+  function automatic logic [15:0] frame_value(input int frame, input int address);
+    if (address == LINE_WIDTH)
+      return frame_cfg[frame][1];
+    if (address >= RANGE_LUT && address < RANGE_LUT + 64)
+      return frame_cfg[frame][2 + address - RANGE_LUT];
+    return frame_cfg[frame][66 + address - SPATIAL];
+  endfunction
+
+  function automatic int frame_width(input int frame);
+    return 2 * int'(frame_cfg[frame][1]);
+  endfunction
+
+  // RING MASTER
+  bit          ring_lock = 1'b0;
+  bit          release_with_start = 1'b0;  // next command's start bit releases ring_rst_n
+  bit          ring_listening = 1'b0;
+  bit          ring_live = 1'b0;
+  int          ring_crossing = 0;        // ring cycles from a command's last bit to its reply
+  int          ring_reply_limit = 64;
+
+  task automatic ring_send(input bit write, input logic [7:0] address, input logic [15:0] data);
+    logic [25:0] bits;
+    bits = {1'b1, write, address, data};
+    for (int i = 25; i >= 0; i--) begin
+      @(negedge ring_clk);
+      ring_in = bits[i];
+      if (release_with_start) begin
+        ring_rst_n = 1'b1;
+        release_with_start = 1'b0;
+      end
+    end
+    @(negedge ring_clk);
+    ring_in = 1'b0;
+  endtask
+
+  task automatic ring_receive(output logic [15:0] data, output bit replied);
+    int waited;
+    replied = 1'b0;
+    data = 'x;
+    waited = 0;
+    ring_listening = 1'b1;
+    do begin
+      @(posedge ring_clk);
+      waited++;
+    end while (ring_out !== 1'b1 && waited < ring_reply_limit);
+    if (ring_out === 1'b1) begin
+      ring_crossing = waited;
+      for (int i = 15; i >= 0; i--) begin
+        @(posedge ring_clk);
+        data[i] = ring_out;
+      end
+      replied = 1'b1;
+    end
+    ring_listening = 1'b0;
+  endtask
+
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [15:0] data,
+                             output logic [15:0] reply);
+    bit replied;
+    while (ring_lock)
+      @(negedge ring_clk);
+    ring_lock = 1'b1;
+    ring_send(write, address, data);
+    ring_receive(reply, replied);
+    ring_lock = 1'b0;
+    if (!replied)
+      fail($sformatf("no ring reply to the %s of 0x%02h", write ? "write" : "read", address));
+    else if ($isunknown(reply))
+      fail($sformatf("ring reply to 0x%02h is unknown", address));
+    else if (write && reply != 0)
+      fail($sformatf("ring write of 0x%02h replied %h", address, reply));
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data);
+    logic [15:0] reply;
+    ring_access(1'b1, address, data, reply);
+    if (address == LINE_WIDTH)
+      record[address] = stored_width(data);
+    else if (address >= RANGE_LUT && address < RANGE_LUT + 64)
+      record[address] = data & 16'h3f;
+    else if (address >= SPATIAL && address < SPATIAL + 6)
+      record[address] = data & 16'hf;
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] value);
+    ring_access(1'b0, address, 16'h0, value);
+  endtask
+
+  task automatic ring_expect(input logic [7:0] address, input logic [15:0] want, input string what);
+    logic [15:0] value;
+    ring_read(address, value);
+    if (value !== want)
+      fail($sformatf("%s: 0x%02h reads %h, want %h", what, address, value, want));
+  endtask
+
+  // CONFIGURATION
+  // Writes the registers that differ from the frame's set and commits when
+  // the working set differs.
+  task automatic configure(input int frame);
+    bit commit;
+    int address;
+    commit = 1'b0;
+    for (int i = 0; i < 71; i++) begin
+      address = i == 0 ? LINE_WIDTH : i <= 64 ? RANGE_LUT + i - 1 : SPATIAL + i - 65;
+      if (record[address] != frame_value(frame, address))
+        ring_write(8'(address), frame_value(frame, address));
+      if (working[address] != frame_value(frame, address))
+        commit = 1'b1;
+    end
+    if (commit) begin
+      ring_write(CONTROL, 16'h0001);
+      for (int a = 0; a < 256; a++)
+        working[a] = record[a];
+    end
+  endtask
+
+  // FLOW-IN DRIVER
+  logic [31:0] in_expect = '0;           // result owed for the beat on the pins
+  int          in_frame = -1;            // -1 for beats no case describes
+  bit          in_first = 1'b0;
+  bit          in_last = 1'b0;
+  int          gap_percent = 0;
+  int          pause_frame = -1;         // frame held at its middle for the ring
+  bit          pause_release = 1'b0;
+
+  task automatic send_beat(input int index, input int frame, input bit first, input bit last);
+    if (gap_percent > 0 && $urandom_range(99) < gap_percent)
+      repeat ($urandom_range(4, 1)) begin
+        @(negedge clk);
+        flow_in_valid = 1'b0;
+        flow_in_data = {$urandom, $urandom};
+      end
+    @(negedge clk);
+    flow_in_valid = 1'b1;
+    flow_in_data = in_beats[index];
+    in_expect = out_beats[index];
+    in_frame = frame;
+    in_first = first;
+    in_last = last;
+    do
+      @(posedge clk);
+    while (flow_in_ready !== 1'b1);
+  endtask
+
+  task automatic send_frame(input int frame);
+    int first;
+    int last;
+    first = frame_first[frame];
+    last = frame_first[frame + 1] - 1;
+    for (int i = first; i <= last; i++) begin
+      if (frame == pause_frame && i == (first + last) / 2) begin
+        @(negedge clk);
+        flow_in_valid = 1'b0;
+        while (!(pause_release))
+          @(posedge clk);
+      end
+      send_beat(i, frame, i == first, i == last);
+    end
+  endtask
+
+  task automatic drive_idle();
+    @(negedge clk);
+    flow_in_valid = 1'b0;
+    in_frame = -1;
+    in_first = 1'b0;
+    in_last = 1'b0;
+  endtask
+
+  // REFINED-OUT SINK
+  int stall_percent = 0;
+  int stall_max = 1;
+  int stall_left = 0;
+  int eof_hold = 0;                      // cycles the last result of a frame waits
+  bit sink_hold = 1'b0;
+
+  always @(negedge clk) begin
+    if (sink_hold)
+      refined_out_ready = 1'b0;
+    else if (stall_left > 0) begin
+      stall_left--;
+      refined_out_ready = 1'b0;
+    end else if (eof_hold > 0 && refined_out_valid === 1'b1 && refined_out_data[26]
+                 && refined_out_ready) begin
+      stall_left = eof_hold - 1;
+      refined_out_ready = 1'b0;
+    end else if (stall_percent > 0 && $urandom_range(99) < stall_percent) begin
+      stall_left = $urandom_range(stall_max) - 1;
+      refined_out_ready = 1'b0;
+    end else
+      refined_out_ready = 1'b1;
+  end
+
+  // MONITOR
+  logic [31:0] expected [$];
+  int     low_edges = 0;
+  int     high_edges = 0;
+  bit     core_live = 1'b0;
+  bit     core_quiet = 1'b0;
+  longint last_output_cycle = 0;
+
+  // Counts since the last core reset, for the counter registers
+  longint pixels_in = 0;
+  longint pixels_out = 0;
+  longint frames_out = 0;
+  longint stall_cycles = 0;
+
+  // Frame accounting for the boundary rule and the measurements
+  int     frames_started = 0;
+  int     frames_in_done = 0;
+  int     frames_out_done = 0;
+  longint start_cycle [$];
+  longint eof_cycle [$];
+  longint eol_first [$];
+  longint eol_last [$];
+  int     eol_count [$];
+  longint first_in_cycle = -1;
+  int     results_checked = 0;
+
+  logic        last_out_valid = 1'b0;
+  logic        last_out_ready = 1'b0;
+  logic [31:0] last_out_data = '0;
+
+  task automatic forget_frames();
+    expected.delete();
+    frames_in_done = 0;
+    frames_out_done = 0;
+    pixels_in = 0;
+    pixels_out = 0;
+    frames_out = 0;
+    stall_cycles = 0;
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // Core reset as the pins show it. The port flops clear on the third
+    // edge after the pin falls and stay clear until the third edge after
+    // it rises, so transfers are allowed on the first three edges.
+    if (rst_n !== 1'b1) begin
+      if (high_edges > 0)
+        low_edges = 0;
+      low_edges++;
+      high_edges = 0;
+    end else if (high_edges < 1000)
+      high_edges++;
+    core_quiet = low_edges >= 4 && high_edges <= 3;
+    if (rst_n !== 1'b1 && low_edges == 4) begin
+      forget_frames();
+      core_live = 1'b1;
+    end
+
+    // Known outputs
+    if (core_live) begin
+      if ($isunknown(flow_in_ready))
+        fail("flow_in_ready is unknown");
+      if ($isunknown(refined_out_valid))
+        fail("refined_out_valid is unknown");
+      if (refined_out_valid === 1'b1 && $isunknown(refined_out_data))
+        fail("refined_out_data is unknown with refined_out_valid");
+    end
+
+    if (core_quiet) begin
+      if (flow_in_ready === 1'b1)
+        fail("flow_in_ready is high during reset");
+      if (refined_out_valid === 1'b1)
+        fail("refined_out_valid is high during reset");
+    end
+
+    // Refined-out holds its offer
+    if (!core_quiet && last_out_valid === 1'b1 && !last_out_ready) begin
+      if (refined_out_valid !== 1'b1)
+        fail("refined_out_valid fell before the result was taken");
+      else if (refined_out_data !== last_out_data)
+        fail("refined_out_data changed before the result was taken");
+    end
+    last_out_valid = refined_out_valid;
+    last_out_ready = refined_out_ready;
+    last_out_data = refined_out_data;
+
+    // Flow-in transfers
+    if (flow_in_valid && flow_in_ready === 1'b1 && !core_quiet) begin
+      pixels_in++;
+      if (first_in_cycle < 0)
+        first_in_cycle = cycle;
+      if (in_frame >= 0) begin
+        expected.push_back(in_expect);
+        if (in_first) begin
+          if (frames_in_done != frames_out_done)
+            fail("a frame's first pixel was taken before the previous frame's last result left");
+          start_cycle.push_back(cycle);
+          frames_started++;
+        end
+        if (in_last)
+          frames_in_done++;
+      end
+    end
+    if (flow_in_valid && flow_in_ready === 1'b0 && !core_quiet && rst_n === 1'b1)
+      stall_cycles++;
+
+    // Refined-out transfers
+    if (refined_out_valid === 1'b1 && refined_out_ready && !core_quiet) begin
+      logic [31:0] want;
+      last_output_cycle = cycle;
+      pixels_out++;
+      if (expected.size() == 0)
+        fail($sformatf("unexpected result %h", refined_out_data));
+      else begin
+        want = expected.pop_front();
+        if (refined_out_data !== want)
+          fail($sformatf("%s result %0d: got %h, want %h", case_name, results_checked,
+                         refined_out_data, want));
+      end
+      results_checked++;
+      if (refined_out_data[24]) begin
+        eol_first.push_back(-1);
+        eol_last.push_back(-1);
+        eol_count.push_back(0);
+      end
+      if (refined_out_data[25] && eol_count.size() > 0) begin
+        if (eol_first[$] < 0)
+          eol_first[$] = cycle;
+        eol_last[$] = cycle;
+        eol_count[$] = eol_count[$] + 1;
+      end
+      if (refined_out_data[26]) begin
+        eof_cycle.push_back(cycle);
+        frames_out++;
+        frames_out_done++;
+      end
+    end
+  end
+
+  // Port flops change only at their clock's edge
+  realtime clk_rise = 0;
+  realtime ring_rise = 0;
+  always @(posedge clk)
+    clk_rise = $realtime;
+  always @(posedge ring_clk)
+    ring_rise = $realtime;
+  always @(flow_in_ready or refined_out_valid)
+    if (core_live && $realtime != clk_rise)
+      fail("flow_in_ready or refined_out_valid changed away from a clk edge");
+  always @(ring_out)
+    if (ring_live && $realtime != ring_rise)
+      fail("ring_out changed away from a ring_clk edge");
+
+  // Ring side: ring_out known, and at rest outside replies and in reset
+  int ring_low_edges = 0;
+  int ring_high_edges = 0;
+  bit ring_listened = 1'b0;
+
+  // A reply's last bit is sampled on the edge at which the receiver stops
+  // listening, so the rest check also looks at the flag from before it.
+  always @(negedge ring_clk)
+    ring_listened = ring_listening;
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (ring_rst_n !== 1'b1) begin
+      if (ring_high_edges > 0)
+        ring_low_edges = 0;
+      ring_low_edges++;
+      ring_high_edges = 0;
+    end else if (ring_high_edges < 1000)
+      ring_high_edges++;
+    if (ring_low_edges >= 4)
+      ring_live = 1'b1;
+    if (ring_live && $isunknown(ring_out))
+      fail("ring_out is unknown");
+    if (ring_rst_n !== 1'b1 && ring_low_edges >= 4 && ring_out === 1'b1)
+      fail("ring_out is high during the ring reset");
+    if (ring_live && ring_rst_n === 1'b1 && !ring_listening && !ring_listened && ring_out === 1'b1)
+      fail($sformatf("ring_out is high outside a reply (ring cycle %0d)", ring_cycle));
+  end
+
+  // WAITS
+  task automatic wait_outputs(input int limit);
+    longint start;
+    start = cycle;
+    while (expected.size() != 0 || frames_out_done < frames_in_done) begin
+      @(posedge clk);
+      if (cycle - last_output_cycle > limit && cycle - start > limit) begin
+        fail($sformatf("%s: %0d results missing", case_name, expected.size()));
+        expected.delete();
+        break;
+      end
+    end
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic ring_cycles(input int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // STREAMING
+  // Frame f + 1 is configured once frame f has started, which is the
+  // earliest point at which its commit cannot reach frame f.
+  int  config_ready = -1;
+  bit  read_during_frame = 1'b0;
+  bit  hold_config = 1'b0;               // the run keeps the ring to itself
+
+  // Frames are streamed in the order of frame_order, which by default is
+  // the order of the files. Frames are independent of each other, so a run
+  // may regroup them to save ring writes.
+  int frame_order [0:FRAME_LIMIT - 1];
+
+  task automatic keep_file_order();
+    for (int f = 0; f < FRAME_LIMIT; f++)
+      frame_order[f] = f;
+  endtask
+
+  // Frames with the same LUT set follow each other, keeping file order
+  // otherwise.
+  task automatic group_by_tables();
+    bit placed [0:FRAME_LIMIT - 1];
+    bit same;
+    int next;
+    next = 0;
+    for (int f = 0; f < frame_count; f++)
+      placed[f] = 1'b0;
+    for (int f = 0; f < frame_count; f++)
+      if (!placed[f])
+        for (int g = f; g < frame_count; g++) begin
+          same = 1'b1;
+          for (int j = 2; j < 72; j++)
+            if (frame_cfg[g][j] != frame_cfg[f][j])
+              same = 1'b0;
+          if (same && !placed[g]) begin
+            placed[g] = 1'b1;
+            frame_order[next] = g;
+            next++;
+          end
+        end
+  endtask
+
+  task automatic stream_frames(input int first, input int count);
+    int base;
+    base = frames_started;
+    config_ready = first - 1;
+    pause_release = 1'b0;
+    fork
+      begin
+        for (int p = first; p < first + count; p++) begin
+          if (p > first)
+            while (!(frames_started - base > p - 1 - first))
+              @(posedge clk);
+          if (!hold_config)
+            configure(frame_order[p]);
+          if (read_during_frame && frame_order[p] == pause_frame + 1)
+            reads_in_paused_frame(frame_order[p]);
+          config_ready = p;
+          if (frame_order[p] == pause_frame + 1)
+            pause_release = 1'b1;
+        end
+      end
+      begin
+        for (int p = first; p < first + count; p++) begin
+          if (config_ready < p) begin
+            drive_idle();
+            while (!(config_ready >= p))
+              @(posedge clk);
+          end
+          send_frame(frame_order[p]);
+        end
+        drive_idle();
+      end
+    join
+    wait_outputs(4000);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    stream_frames(0, frame_count);
+  endtask
+
+  // Reads while a frame is held at its middle: the commit waits and the
+  // registers of record already show the new set.
+  task automatic reads_in_paused_frame(input int next);
+    ring_expect(STATUS, 16'h0003, "status during a frame with a commit pending");
+    ring_expect(LINE_WIDTH, frame_value(next, LINE_WIDTH), "line width of record during a frame");
+    ring_expect(RANGE_LUT + 8'd17, frame_value(next, RANGE_LUT + 17), "range entry of record during a frame");
+    ring_expect(SPATIAL + 8'd5, frame_value(next, SPATIAL + 5), "spatial entry of record during a frame");
+  endtask
+
+  // RESETS
+  task automatic wait_core_out_of_reset();
+    while (!(rst_n === 1'b1 && high_edges > 3))
+      @(posedge clk);
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    real    line_time [2];
+    real    overhead [2];
+    bit     measured [2];
+    real    turnaround;
+    real    mix_cycles;
+    real    rate;
+    int     width;
+    int     lines;
+    int     slot;
+
+    load_case("workload");
+    stream_frames(0, frame_count);
+
+    if (eof_cycle.size() != frame_count || start_cycle.size() != frame_count) begin
+      fail("workload frames were not all seen");
+      return;
+    end
+    turnaround = real'(start_cycle[1] - eof_cycle[0]);
+    measured[0] = 1'b0;
+    measured[1] = 1'b0;
+    for (int f = 0; f < frame_count; f++) begin
+      real line;
+      real period;
+      width = frame_width(f);
+      lines = eol_count[f];
+      slot = width == 3840 ? 0 : 1;
+      line = lines > 1 ? real'(eol_last[f] - eol_first[f]) / (lines - 1) : 0.0;
+      period = real'(eof_cycle[f] - start_cycle[f]) + turnaround;
+      $display("workload frame %0d: %0d x %0d, line %0.1f cycles, frame %0.0f cycles, overhead %0.0f cycles",
+               f, width, lines, line, period, period - lines * line);
+
+      // Sustained rate: the credit loop must keep twelve tiles busy
+      sustained_rate : assert (line * 12.0 <= width * 25.0 + 12.0 * 4.0)
+      else fail($sformatf("line of %0d pixels takes %0.1f cycles, want %0.1f", width, line, width * 25.0 / 12.0));
+
+      if (!measured[slot] || period - lines * line > overhead[slot]) begin
+        line_time[slot] = line;
+        overhead[slot] = period - lines * line;
+      end
+      measured[slot] = 1'b1;
+    end
+    if (!measured[0] || !measured[1]) begin
+      fail("workload needs frames of 3840 and 1920 pixels");
+      return;
+    end
+
+    mix_cycles = 2160.0 * line_time[0] + overhead[0] + 6.0 * (1280.0 * line_time[1] + overhead[1]);
+    rate = 23040000.0 / (mix_cycles * period_ns) * 1000.0;
+    $display("workload: turnaround %0.0f cycles, camera mix %0.0f cycles", turnaround, mix_cycles);
+    $display("FIGURE mpx_per_s %0.1f", rate);
+    $display("FIGURE cycles %0d", last_output_cycle - first_in_cycle + 1);
+  endtask
+
+  // REGISTER MAP
+  task automatic check_counters(input string when);
+    ring_expect(PIXELS_IN, 16'(pixels_in), {when, ": PIXELS_IN low"});
+    ring_expect(PIXELS_IN + 8'd1, 16'(pixels_in >> 16), {when, ": PIXELS_IN high"});
+    ring_expect(PIXELS_OUT, 16'(pixels_out), {when, ": PIXELS_OUT low"});
+    ring_expect(PIXELS_OUT + 8'd1, 16'(pixels_out >> 16), {when, ": PIXELS_OUT high"});
+    ring_expect(FRAMES, 16'(frames_out), {when, ": FRAMES low"});
+    ring_expect(FRAMES + 8'd1, 16'(frames_out >> 16), {when, ": FRAMES high"});
+    ring_expect(STALLS, 16'(stall_cycles), {when, ": STALLS low"});
+    ring_expect(STALLS + 8'd1, 16'(stall_cycles >> 16), {when, ": STALLS high"});
+  endtask
+
+  int range_probe [10] = '{0, 1, 2, 4, 8, 16, 21, 32, 42, 63};
+
+  task automatic run_ring();
+    logic [15:0] value;
+    logic [15:0] reply;
+    longint      in_then;
+    longint      frames_then;
+    int          base;
+    bit          replied;
+
+    // Reset values
+    core_cycles(200);
+    ring_expect(CONTROL, 16'h0000, "CONTROL after reset");
+    ring_expect(STATUS, 16'h0000, "STATUS after the reset commit");
+    ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH after reset");
+    for (int a = PIXELS_IN; a <= STALLS + 1; a++)
+      ring_expect(8'(a), 16'h0000, "counter snapshot after reset");
+    // Range entries on every address bit and both ends, all spatial entries
+    foreach (range_probe[i])
+      ring_expect(RANGE_LUT + 8'(range_probe[i]), reset_value(RANGE_LUT + range_probe[i]), "range entry after reset");
+    for (int a = SPATIAL; a < SPATIAL + 6; a++)
+      ring_expect(8'(a), reset_value(a), "spatial entry after reset");
+
+    // Unused addresses read as 0 and ignore writes, also where one
+    // address bit more or less would hit a register
+    ring_expect(8'h03, 16'h0000, "unused address");
+    ring_expect(8'h0C, 16'h0000, "unused address");
+    ring_expect(8'h3F, 16'h0000, "unused address");
+    ring_expect(8'h86, 16'h0000, "unused address");
+    ring_expect(8'hBF, 16'h0000, "unused address");
+    ring_expect(8'hFF, 16'h0000, "unused address");
+    ring_write(8'h03, 16'hFFFF);
+    ring_write(8'h12, 16'h0123);
+    ring_write(8'hC2, 16'h002A);
+    ring_write(8'h8D, 16'h0003);
+    ring_expect(8'h03, 16'h0000, "unused address after a write");
+    ring_expect(8'hC2, 16'h0000, "unused address after a write");
+    ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH after writes to unused addresses");
+    ring_expect(RANGE_LUT + 8'd2, reset_value(RANGE_LUT + 2), "range entry after writes to unused addresses");
+    ring_expect(SPATIAL + 8'd2, reset_value(SPATIAL + 2), "spatial entry after writes to unused addresses");
+    ring_expect(SPATIAL + 8'd5, reset_value(SPATIAL + 5), "spatial entry after writes to unused addresses");
+
+    // Read-only registers ignore writes
+    ring_write(STATUS, 16'h0007);
+    ring_expect(STATUS, 16'h0000, "STATUS after a write");
+    ring_write(PIXELS_IN, 16'h5555);
+    ring_expect(PIXELS_IN, 16'h0000, "PIXELS_IN after a write");
+
+    // Line width clamping
+    ring_write(LINE_WIDTH, 16'd0);
+    ring_expect(LINE_WIDTH, 16'd4, "LINE_WIDTH written 0");
+    ring_write(LINE_WIDTH, 16'd3);
+    ring_expect(LINE_WIDTH, 16'd4, "LINE_WIDTH written 3");
+    ring_write(LINE_WIDTH, 16'd5);
+    ring_expect(LINE_WIDTH, 16'd5, "LINE_WIDTH written 5");
+    ring_write(LINE_WIDTH, 16'd1921);
+    ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH written 1921");
+    ring_write(LINE_WIDTH, 16'd1919);
+    ring_expect(LINE_WIDTH, 16'd1919, "LINE_WIDTH written 1919");
+    ring_write(LINE_WIDTH, 16'd2047);
+    ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH written 2047");
+    ring_write(LINE_WIDTH, 16'h0803);
+    ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH written 0x0803");
+    ring_write(LINE_WIDTH, 16'hFFFF);
+    ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH written 0xFFFF");
+
+    // LUT entries keep their own bits only
+    ring_write(RANGE_LUT + 8'd9, 16'hFFC5);
+    ring_expect(RANGE_LUT + 8'd9, 16'h0005, "range entry written 0xFFC5");
+    ring_write(SPATIAL + 8'd3, 16'hFFFB);
+    ring_expect(SPATIAL + 8'd3, 16'h000B, "spatial entry written 0xFFFB");
+
+    // CONTROL reads as 0
+    ring_write(CONTROL, 16'h0000);
+    ring_expect(CONTROL, 16'h0000, "CONTROL after a write");
+
+    // A command that starts in the crossing or in the reply is ignored.
+    // It writes LINE_WIDTH with zeros after the address, so no bit of it
+    // that arrives after the reply looks like a start bit.
+    fork
+      ring_read(LINE_WIDTH, value);
+      begin
+        ring_cycles(27);
+        ring_send(1'b1, LINE_WIDTH, 16'h0000);
+      end
+    join
+    if (value !== 16'd1920)
+      fail($sformatf("LINE_WIDTH reads %h before the ignored command, want 1920", value));
+    ring_lock = 1'b1;
+    ring_send(1'b0, STATUS, 16'h0000);
+    fork
+      ring_receive(reply, replied);
+      begin
+        while (!(ring_out === 1'b1))
+          @(posedge ring_clk);
+        ring_send(1'b1, LINE_WIDTH, 16'h0000);
+      end
+    join
+    ring_listening = 1'b1;
+    ring_receive(reply, replied);
+    ring_listening = 1'b0;
+    ring_lock = 1'b0;
+    if (replied)
+      fail("a command sent during a reply was answered");
+    ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH after the ignored commands");
+
+    // Counters and snapshot
+    gap_percent = 20;
+    stall_percent = 20;
+    stall_max = 6;
+    run_case("width14");
+    gap_percent = 0;
+    stall_percent = 0;
+    if (stall_cycles == 0)
+      fail("no stall cycles to count");
+    ring_write(CONTROL, 16'h0002);
+    check_counters("after width14");
+    in_then = pixels_in;
+    frames_then = frames_out;
+
+    // The snapshot holds until the next one
+    run_case("narrow");
+    ring_expect(PIXELS_IN, 16'(in_then), "PIXELS_IN before a new snapshot");
+    ring_expect(FRAMES, 16'(frames_then), "FRAMES before a new snapshot");
+    ring_write(CONTROL, 16'h0002);
+    check_counters("after narrow");
+
+    // Status during a frame, in progress and then with a commit waiting
+    load_case("defaults");
+    configure(0);
+    base = frames_started;
+    pause_frame = 0;
+    pause_release = 1'b0;
+    fork
+      begin
+        send_frame(0);
+        drive_idle();
+      end
+      begin
+        while (!(frames_started > base && !flow_in_valid))
+          @(posedge clk);
+        ring_expect(STATUS, 16'h0002, "STATUS during a frame");
+        ring_write(LINE_WIDTH, 16'd12);
+        ring_write(CONTROL, 16'h0001);
+        ring_expect(STATUS, 16'h0003, "STATUS with a commit waiting for the frame");
+        pause_release = 1'b1;
+      end
+    join
+    pause_frame = -1;
+    wait_outputs(4000);
+    for (int a = 0; a < 256; a++)
+      working[a] = record[a];
+    core_cycles(100);
+    ring_expect(STATUS, 16'h0000, "STATUS after the frame and its commit");
+    run_case("width14");
+  endtask
+
+  // EOF OFF A LINE END
+  task automatic run_eofmid();
+    ring_expect(STATUS, 16'h0000, "STATUS before the stray end of frame");
+    run_case("eofmid");
+    ring_expect(STATUS, 16'h0004, "STATUS after the stray end of frame");
+    ring_write(CONTROL, 16'h0004);
+    ring_expect(STATUS, 16'h0000, "STATUS after clearing bit 2");
+    run_case("defaults");
+    ring_expect(STATUS, 16'h0000, "STATUS after a clean frame");
+  endtask
+
+  // RELOAD
+  task automatic run_reload();
+    load_case("reload");
+    pause_frame = 0;
+    read_during_frame = 1'b1;
+    stream_frames(0, frame_count);
+    pause_frame = -1;
+    read_during_frame = 1'b0;
+    ring_expect(STATUS, 16'h0000, "STATUS after the reload");
+  endtask
+
+  // CORE RESET
+  task automatic pulse_core_reset();
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    registers_to_reset();
+  endtask
+
+  task automatic run_reset_core();
+    logic [15:0] value;
+    longint      base;
+
+    // Bursts at the reset width. Valid stays high through every reset, so
+    // the first cycle after the release offers a pixel.
+    load_case("defaults");
+    for (int k = 0; k < 14; k++) begin
+      fork
+        begin
+          int i;
+          i = 1;
+          forever begin
+            @(negedge clk);
+            flow_in_valid = 1'b1;
+            flow_in_data = in_beats[i] & ~(64'h1 << 33);
+            in_frame = -1;
+            do
+              @(posedge clk);
+            while (flow_in_ready !== 1'b1);
+            i = i % 60 + 1;
+          end
+        end
+        begin
+          wait_core_out_of_reset();
+          while (!(pixels_in > 0))
+            @(posedge clk);
+          repeat (k) @(posedge clk);
+          #(period_ns * (0.1 + 0.2 * (k % 4)));
+        end
+      join_any
+      disable fork;
+      pulse_core_reset();
+    end
+    drive_idle();
+    wait_core_out_of_reset();
+
+    // A clean frame before each reset inside a frame: in a stall of the
+    // first or the tenth result, or at a pixel deep in the frame
+    for (int k = 0; k < 16; k++) begin
+      configure(0);
+      stream_frames(0, 1);
+      base = k < 8 ? pixels_out : pixels_in;
+      fork
+        begin
+          send_frame(0);
+          drive_idle();
+          forever
+            @(posedge clk);
+        end
+        begin
+          if (k < 8) begin
+            while (!(pixels_out >= base + (k % 2 == 0 ? 0 : 9)))
+              @(posedge clk);
+            sink_hold = 1'b1;
+            do
+              @(posedge clk);
+            while (refined_out_valid !== 1'b1);
+            repeat (k) @(posedge clk);
+          end else begin
+            while (!(pixels_in >= base + 16 + 6 * (k - 8)))
+              @(posedge clk);
+            repeat (k % 3) @(posedge clk);
+          end
+          #(period_ns * 0.3);
+        end
+      join_any
+      disable fork;
+      rst_n = 1'b0;
+      sink_hold = 1'b0;
+      drive_idle();
+      repeat (8) @(posedge clk);
+      #(period_ns * 0.4);
+      rst_n = 1'b1;
+      registers_to_reset();
+      wait_core_out_of_reset();
+    end
+
+    // Ring commands that wait through a long core reset run against the
+    // reset values afterwards
+    ring_write(LINE_WIDTH, 16'd100);
+    fork
+      ring_read(LINE_WIDTH, value);
+      begin
+        ring_cycles(20);
+        rst_n = 1'b0;
+        ring_cycles(30);
+        rst_n = 1'b1;
+        registers_to_reset();
+      end
+    join
+    if (value !== 16'd1920)
+      fail($sformatf("a read held by the core reset returned %0d, want 1920", value));
+    fork
+      ring_write(LINE_WIDTH, 16'd9);
+      begin
+        ring_cycles(20);
+        rst_n = 1'b0;
+        ring_cycles(30);
+        rst_n = 1'b1;
+        registers_to_reset();
+      end
+    join
+    record[LINE_WIDTH] = 16'd9;
+    ring_expect(LINE_WIDTH, 16'd9, "a write held by the core reset");
+    wait_core_out_of_reset();
+
+    run_case("defaults");
+  endtask
+
+  // RING RESET
+  task automatic run_reset_ring();
+    logic [15:0] value;
+    logic [15:0] previous;
+    logic [15:0] written;
+    logic [25:0] bits;
+    bit          streaming;
+    bit          replied;
+
+    load_case("defaults");
+    configure(0);
+    stall_percent = 10;
+    stall_max = 4;
+    hold_config = 1'b1;
+    streaming = 1'b1;
+    fork
+      // The core streams defaults frames throughout
+      while (streaming)
+        stream_frames(0, 1);
+      begin
+        ring_read(LINE_WIDTH, previous);
+        ring_lock = 1'b1;
+        for (int k = -4; k <= ring_crossing + 18; k++) begin
+          // Ring reset first sampled low k cycles after the command's last bit
+          written = 16'(300 + k);
+          bits = {2'b11, LINE_WIDTH, written};
+          ring_listening = 1'b0;
+          for (int n = 1; n <= 26 + k; n++) begin
+            @(negedge ring_clk);
+            ring_in = n <= 26 ? bits[26 - n] : 1'b0;
+            if (n >= 26)
+              ring_listening = 1'b1;
+          end
+          ring_rst_n = 1'b0;
+          ring_listening = 1'b1;
+          @(negedge ring_clk);
+          ring_in = 1'b0;
+          ring_cycles(3);
+          ring_listening = 1'b0;
+
+          // The next command's start bit goes out with the release
+          release_with_start = 1'b1;
+          ring_send(1'b0, LINE_WIDTH, 16'h0000);
+          ring_receive(value, replied);
+          if (!replied)
+            fail($sformatf("no reply to the read sent with the ring reset release (k = %0d)", k));
+          else if (k <= -1 && value !== previous)
+            fail($sformatf("ring reset %0d cycles before the last bit: LINE_WIDTH %0d, want %0d",
+                           -k, value, previous));
+          else if (k >= 2 && value !== stored_width(written))
+            fail($sformatf("ring reset %0d cycles after the last bit: LINE_WIDTH %0d, want %0d",
+                           k, value, stored_width(written)));
+          else if (value !== previous && value !== stored_width(written))
+            fail($sformatf("ring reset at the last bit: LINE_WIDTH %0d", value));
+          if (k == 0 || k == 1)
+            if (value === previous)
+              $display("ring reset %0d cycles after the last bit: the command was dropped", k);
+            else
+              $display("ring reset %0d cycles after the last bit: the command was executed", k);
+          if (replied)
+            previous = value;
+          ring_cycles(2);
+        end
+        ring_lock = 1'b0;
+        record[LINE_WIDTH] = previous;
+        ring_write(LINE_WIDTH, working[LINE_WIDTH]);
+        streaming = 1'b0;
+      end
+    join
+    hold_config = 1'b0;
+    stall_percent = 0;
+    run_case("defaults");
+  endtask
+
+  // BOTH RESETS
+  task automatic run_reset_both();
+    logic [15:0] value;
+    longint      base;
+
+    load_case("defaults");
+    for (int round = 0; round < 3; round++) begin
+      configure(0);
+      base = pixels_out;
+      fork
+        begin
+          send_frame(0);
+          drive_idle();
+          forever
+            @(posedge clk);
+        end
+        forever
+          ring_read(STATUS, value);
+        begin
+          while (!(pixels_out >= base + 4 + 12 * round))
+            @(posedge clk);
+          @(negedge ring_clk);
+        end
+      join_any
+      disable fork;
+      ring_lock = 1'b0;
+      ring_listening = 1'b1;
+      ring_in = 1'b0;
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      drive_idle();
+      fork
+        begin
+          repeat (8) @(posedge clk);
+          #(period_ns * 0.4);
+          rst_n = 1'b1;
+        end
+        ring_cycles(4);
+      join
+      registers_to_reset();
+      ring_listening = 1'b0;
+
+      // The first ring cycle after the release carries a command
+      release_with_start = 1'b1;
+      ring_write(LINE_WIDTH, frame_value(0, LINE_WIDTH));
+      wait_core_out_of_reset();
+      ring_write(CONTROL, 16'h0001);
+      for (int a = 0; a < 256; a++)
+        working[a] = record[a];
+      stream_frames(0, 1);
+    end
+    run_case("width14");
+    run_case("defaults");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog=%d", limit))
+      limit = 3000000;
+    while (!(cycle >= limit))
+      @(posedge clk);
+    $display("ERROR watchdog: run did not end within %0d cycles", limit);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("wmf_top_tb: test %s, seed %0d", test_name, seed);
+    registers_to_reset();
+
+    // Both resets from time 0, released away from the edges
+    repeat (10) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    wait_core_out_of_reset();
+    refined_out_ready = 1'b1;
+
+    case (test_name)
+      "workload":     run_workload();
+      "random": begin
+        gap_percent = 15;
+        stall_percent = 15;
+        stall_max = 8;
+        load_case("random");
+        group_by_tables();
+        stream_frames(0, frame_count);
+      end
+      "narrow":       run_case("narrow");
+      "width14":      run_case("width14");
+      "backpressure": begin
+        stall_percent = 40;
+        stall_max = 30;
+        eof_hold = 2500;
+        load_case("narrow");
+        append_case("width14");
+        append_case("defaults");
+        stream_frames(0, frame_count);
+      end
+      "reload":       run_reload();
+      "eofmid":       run_eofmid();
+      "reset_core":   run_reset_core();
+      "reset_ring":   run_reset_ring();
+      "reset_both":   run_reset_both();
+      "ring":         run_ring();
+      default:        fail({"unknown test ", test_name});
+    endcase
+
+    core_cycles(50);
+    if (expected.size() != 0)
+      fail($sformatf("%0d results never came", expected.size()));
+    if (results_checked == 0)
+      fail("no result was checked");
+    $display("%0d results checked, %0d errors", results_checked, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
