@@ -7,8 +7,6 @@ set build build/$design
 if {[info exists ::env(BUILD_DIR)]} { set build $::env(BUILD_DIR) }
 set threads 4
 if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
-set json designs/$design.json
-if {[info exists ::env(DESIGN_JSON)]} { set json $::env(DESIGN_JSON) }
 
 file mkdir $build/reports
 
@@ -22,7 +20,7 @@ proc json_list {text key} {
   return [lmap item [regexp -all -inline {"[^"]*"} $items] { string trim $item \" }]
 }
 
-set channel [open $json]
+set channel [open designs/$design.json]
 set description [read $channel]
 close $channel
 set sources [json_list $description files]
