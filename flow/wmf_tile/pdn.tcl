@@ -8,8 +8,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GRID
-# Rails on M1 and M2 feed M5 straps every 20 rows, and M6 straps on the same
-# pitch run to the die edge, where they are the tile's supply pins.
+# The single-cut via stacks from the rails up to M5 carry most of the drop,
+# so M5 straps stand every 2.7 um (ten rows) to share the current among
+# more of them. M6 straps run to the die edge, where they are the tile's
+# supply pins.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width $RAIL_WIDTH -followpins
 add_pdn_stripe -grid tile -layer M2 -width $RAIL_WIDTH -followpins
