@@ -353,7 +353,7 @@ module wmf_top_tb;
   bit sink_hold = 1'b0;
 
   always @(negedge clk) begin
-    if (sink_hold)
+    if (sink_hold || !core_live)
       refined_out_ready = 1'b0;
     else if (stall_left > 0) begin
       stall_left--;
@@ -445,6 +445,12 @@ module wmf_top_tb;
         fail("refined_out_valid is high during reset");
     end
 
+    // Nothing is judged before reset has acted
+    if (core_live)
+      watch_ports();
+  end
+
+  task automatic watch_ports();
     // Refined-out holds its offer
     if (!core_quiet && last_out_valid === 1'b1 && !last_out_ready) begin
       if (refined_out_valid !== 1'b1)
@@ -507,7 +513,7 @@ module wmf_top_tb;
         frames_out_done++;
       end
     end
-  end
+    endtask
 
   // Port flops change only at their clock's edge
   realtime clk_rise = 0;
@@ -1185,13 +1191,15 @@ module wmf_top_tb;
     $display("wmf_top_tb: test %s, seed %0d", test_name, seed);
     registers_to_reset();
 
-    // Both resets from time 0, released away from the edges
-    repeat (10) @(posedge clk);
-    #(period_ns * 0.4);
-    rst_n = 1'b1;
-    @(negedge ring_clk);
+    // Power-up: both resets from time 0. The core waits for the ring reset
+    // to reach the ring's flops, because the core samples the command
+    // crossing as soon as it leaves reset.
+    repeat (6) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
     wait_core_out_of_reset();
     refined_out_ready = 1'b1;
 
