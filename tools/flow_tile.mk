@@ -39,7 +39,7 @@ $(TILE_BUILD)/stamps/1_synth: $(TILE_SYNTH_IN) FORCE
 
 $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/stamps/1_synth
 	$(call logged,$(TILE_ENV) $(GATESYN) tools/synth.tcl $(TILE),1_synth)
-	@grep -h "FLOW-040" $(TILE_BUILD)/logs/1_synth.log
+	@grep -h "\[FLOW-040\]" $(TILE_BUILD)/logs/1_synth.log
 
 # FLOORPLAN
 TILE_FLOORPLAN_IN := $(TILE_BUILD)/1_synth.v flow/$(TILE)/floorplan.tcl $(TILE_COMMON)
