@@ -6,6 +6,19 @@ synth = "build/wmf_tile/1_synth.v"
 def = "build/wmf_tile/final.def"
 gds = "build/wmf_tile/final.gds"
 
+# Tile port budgets: 400 ps for the top's launch flop and channel wire,
+# the rest inside the tile to its port flops.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "DFFHQNx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wmf_tile.sdc"]
