@@ -178,18 +178,6 @@ module wmf_tile_tb;
         fail("res_valid pulses during reset");
     end else begin
 
-      // Credit return
-      if (col_credit === 1'b1) begin
-        if (credits_back >= windows_filled)
-          fail("col_credit pulses with no filled window outstanding");
-        else if (credit != 0)
-          fail("col_credit pulses while the bench holds the credit");
-        credit = 1;
-        credit_cycle.push_back(cycle);
-        credits_back++;
-        last_progress_cycle = cycle;
-      end
-
       // Credit bound
       if (bound_check && credits_back < windows_filled) begin
         longint deadline;
@@ -201,6 +189,18 @@ module wmf_tile_tb;
           bound_reported = credits_back;
           fail($sformatf("col_credit of window %0d later than cycle %0d", credits_back, deadline));
         end
+      end
+
+      // Credit return
+      if (col_credit === 1'b1) begin
+        if (credits_back >= windows_filled)
+          fail("col_credit pulses with no filled window outstanding");
+        else if (credit != 0)
+          fail("col_credit pulses while the bench holds the credit");
+        credit = 1;
+        credit_cycle.push_back(cycle);
+        credits_back++;
+        last_progress_cycle = cycle;
       end
 
       // Beats taken
@@ -466,7 +466,8 @@ module wmf_tile_tb;
           if (round == 0)
             repeat (30) @(posedge clk);
           else begin
-            wait (lut_done);
+            while (!(lut_done))
+              @(posedge clk);
             repeat ($urandom_range(25 * window_count, 10)) @(posedge clk);
           end
         end
@@ -489,7 +490,8 @@ module wmf_tile_tb;
     longint limit;
     if (!$value$plusargs("watchdog=%d", limit))
       limit = 400000;
-    wait (cycle >= limit);
+    while (!(cycle >= limit))
+      @(posedge clk);
     $display("ERROR watchdog: run did not end within %0d cycles", limit);
     $display("BENCH FAIL");
     $finish;
