@@ -522,9 +522,9 @@ module wmf_top_tb;
     clk_rise = $realtime;
   always @(posedge ring_clk)
     ring_rise = $realtime;
-  always @(flow_in_ready or refined_out_valid)
+  always @(flow_in_ready or refined_out_valid or refined_out_data)
     if (core_live && $realtime != clk_rise)
-      fail("flow_in_ready or refined_out_valid changed away from a clk edge");
+      fail("a refined-out or flow-in port flop changed away from a clk edge");
   always @(ring_out)
     if (ring_live && $realtime != ring_rise)
       fail("ring_out changed away from a ring_clk edge");
@@ -933,6 +933,8 @@ module wmf_top_tb;
   task automatic run_reset_core();
     logic [15:0] value;
     longint      base;
+    string       outcomes;
+    outcomes = "";
 
     // Bursts at the reset width. Valid stays high through every reset, so
     // the first cycle after the release offers a pixel.
@@ -1036,6 +1038,30 @@ module wmf_top_tb;
     record[LINE_WIDTH] = 16'd9;
     ring_expect(LINE_WIDTH, 16'd9, "a write held by the core reset");
     wait_core_out_of_reset();
+
+    // A core reset in each stretch of a read's crossing: before the core
+    // takes it, while it executes and while the reply level crosses back.
+    // The reply comes either way, with the value read before the reset or
+    // with the reset value when the read ran again.
+    for (int offset = 16; offset <= 136; offset += 8) begin
+      logic [15:0] written;
+      written = 16'(200 + offset);
+      ring_write(LINE_WIDTH, written);
+      fork
+        ring_read(LINE_WIDTH, value);
+        begin
+          ring_cycles(26);
+          repeat (offset) @(posedge clk);
+          #(period_ns * 0.3);
+          pulse_core_reset();
+        end
+      join
+      if (value !== written && value !== 16'd1920)
+        fail($sformatf("read with a core reset %0d cycles after its last bit returned %0d", offset, value));
+      outcomes = {outcomes, value === written ? " before" : " after"};
+      wait_core_out_of_reset();
+    end
+    $display("read executed before or after a core reset at 16 to 136 cycles after its last bit:%s", outcomes);
 
     run_case("defaults");
   endtask
