@@ -71,7 +71,8 @@ link_design
 read_sdc -read_dir /opt/signoff constraints/$design.sdc
 
 # SYNTHESIS
-synthesize -effort $SYNTH_EFFORT
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+synthesize -effort $SYNTH_EFFORT -stages $build/stages
 
 # OUTPUTS
 write_netlist $build/1_synth.v
