@@ -1,0 +1,166 @@
+source flow/common/setup.tcl
+set_thread_count $THREADS
+
+read_verilog $BUILD_DIR/1_synth.v
+link_design wmf_top
+read_sdc constraints/wmf_top.sdc
+
+# MACROS BY QUERY
+set block [ord::get_db_block]
+set srams {}
+set tiles {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $SRAM_MASTER} {
+    lappend srams $inst
+  } elseif {$master eq $TILE_MASTER} {
+    lappend tiles $inst
+  }
+}
+if {[llength $srams] != 8 || [llength $tiles] != 12} {
+  error "expected 8 line-buffer macros and 12 tiles, found [llength $srams] and [llength $tiles]"
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+lassign [size_of [lindex $tiles 0]] tile_width tile_height
+lassign [size_of [lindex $srams 0]] sram_width sram_height
+
+# OUTLINE
+set site_width 0.054
+set row_height 0.27
+# Tile pitches round down to the placement grid, so no channel is wider than planned.
+set column_pitch [expr {floor(($tile_width + $TILE_CHANNEL) / $site_width) * $site_width}]
+set row_pitch [expr {floor(($tile_height + $TILE_CHANNEL) / $row_height) * $row_height}]
+set tiles_height [expr {3 * $row_pitch + $tile_height}]
+set core_height [expr {ceil(($tiles_height + 2 * ($EDGE_MARGIN - $CORE_INSET)) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $CORE_INSET}]
+set core_width [expr {round(($ASPECT_RATIO * $die_height - 2 * $CORE_INSET) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $CORE_INSET}]
+
+set sram_pitch [expr {ceil($sram_width / $site_width) * $site_width}]
+set odd_offset [expr {$sram_pitch + ceil($SRAM_CHANNEL / $site_width) * $site_width}]
+set pair_width [expr {$odd_offset + $sram_pitch}]
+set band_width [expr {4 * $pair_width}]
+set tiles_width [expr {2 * $column_pitch + $tile_width}]
+set needed [expr {2 * $EDGE_MARGIN + $band_width + $BROADCAST_GAP + $tiles_width + $COLLECTOR_BAND}]
+if {$needed > $die_width} {
+  error "outline: [format %.1f $needed] um of width needed, [format %.1f $die_width] um at aspect $ASPECT_RATIO"
+}
+
+initialize_floorplan -site $SITE \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $CORE_INSET $CORE_INSET [expr {$die_width - $CORE_INSET}] [expr {$die_height - $CORE_INSET}]]
+source $PLATFORM_DIR/openRoad/make_tracks.tcl
+
+puts [format "outline: die %.3f x %.3f um, tile %.3f x %.3f um, macro row %.2f um, gap to tiles %.2f um" \
+  $die_width $die_height $tile_width $tile_height $band_width \
+  [expr {$die_width - $needed + $BROADCAST_GAP}]]
+
+# Positions snap to the placement grid, which is also on the manufacturing grid.
+proc on_grid {value step} {
+  expr {$::CORE_INSET + ceil(($value - $::CORE_INSET) / $step - 1e-6) * $step}
+}
+
+# LINE-BUFFER MACROS
+# Each line buffer's two parities form a pair: even mirrored on the west, odd
+# upright on the east, pin edges facing the shared channel with their flops.
+set sram_top [expr {$die_height - $EDGE_MARGIN}]
+set sram_y [expr {[on_grid [expr {$sram_top - $sram_height}] $row_height] - $row_height}]
+foreach inst $srams {
+  set name [$inst getName]
+  if {![regexp {lb(\d)_(even|odd)} $name -> buffer parity]} {
+    error "line-buffer macro $name does not name its buffer and parity"
+  }
+  set x [expr {[on_grid $EDGE_MARGIN $site_width] + $buffer * $pair_width}]
+  set orientation MY
+  if {$parity eq "odd"} {
+    set x [expr {$x + $odd_offset}]
+    set orientation R0
+  }
+  place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation -exact
+}
+
+# TILES
+# Tile t sits in row t / 3 and column t % 3, row 0 at the south. Odd rows are
+# mirrored so that each pair of rows turns its column pins to one channel.
+set tiles_x [on_grid [expr {$die_width - $EDGE_MARGIN - $COLLECTOR_BAND - $tiles_width}] $site_width]
+set tiles_y [on_grid $EDGE_MARGIN $row_height]
+foreach inst $tiles {
+  set name [$inst getName]
+  if {![regexp {(\d+)\D*$} $name -> index]} {
+    error "tile $name carries no index"
+  }
+  set row [expr {$index / 3}]
+  set column [expr {$index % 3}]
+  set x [expr {$tiles_x + $column * $column_pitch}]
+  set y [expr {$tiles_y + $row * $row_pitch}]
+  set orientation [expr {$row % 2 ? "MX" : "R0"}]
+  set row_y($row) $y
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+foreach inst [concat $srams $tiles] {
+  $inst setPlacementStatus FIRM
+}
+
+# PINS
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+set middle [expr {$die_height / 2}]
+set pin_regions [dict create \
+  west left:[expr {$EDGE_MARGIN + 20}]-[expr {$sram_y - 5}] \
+  east right:[expr {$middle - 40}]-[expr {$middle + 40}] \
+  south bottom:[expr {$EDGE_MARGIN + 10}]-[expr {$EDGE_MARGIN + $band_width - 10}]]
+dict for {side patterns} $PIN_SIDES {
+  set_io_pin_constraint -pin_names [port_names $patterns] -region [dict get $pin_regions $side]
+}
+place_pins -hor_layers $PIN_LAYER_HORIZONTAL -ver_layers $PIN_LAYER_VERTICAL -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+
+# REGIONS
+# Each broadcast copy is held to the channel that its six tiles face, the
+# input stage to its pins, the collector to the east band and the ring to the
+# south edge. The middle channel carries results only, so it is kept free of
+# logic that would crowd its wires.
+proc box_dbu {x0 y0 x1 y1} {
+  lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }
+}
+set tiles_end [expr {$tiles_x + $tiles_width}]
+foreach {channel below above} {a 0 1 b 1 2 c 2 3} {
+ set channel_$channel [list [expr {$row_y($below) + $tile_height}] $row_y($above)]
+}
+set core_top [expr {$die_height - $CORE_INSET}]
+set core_right [expr {$die_width - $CORE_INSET}]
+set region_boxes [dict create \
+  upper_channel [list [expr {$tiles_x - $BROADCAST_GAP / 2}] [lindex $channel_a 0] $tiles_end [lindex $channel_a 1]] \
+  lower_channel [list [expr {$tiles_x - $BROADCAST_GAP / 2}] [lindex $channel_c 0] $tiles_end [lindex $channel_c 1]] \
+  input_stage   [list $CORE_INSET [expr {$EDGE_MARGIN + 10}] [expr {$CORE_INSET + $INPUT_STAGE_WIDTH}] $sram_y] \
+  collector     [list [expr {$tiles_end + 1}] $CORE_INSET $core_right $core_top] \
+  ring          [list $EDGE_MARGIN $CORE_INSET [expr {$EDGE_MARGIN + $band_width}] [expr {$CORE_INSET + $RING_HEIGHT}]]]
+dict for {name patterns} $PLACE_REGIONS {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[box_dbu {*}[dict get $region_boxes $name]]
+  $region setRegionType INCLUSIVE
+  odb::dbGroup_create $region $name
+}
+set blockage [odb::dbBlockage_create $block {*}[box_dbu $tiles_x [lindex $channel_b 0] $tiles_end [lindex $channel_b 1]]]
+$blockage setSoft
+
+# ROWS AND TAPS
+# The rows of the 12 um columns between tiles stay, each with a tap at both
+# ends, so that buffers can stand at the tiles' result and scan pins.
+tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL -endcap_master $TAP_CELL \
+  -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+
+# REPORT
+report_design_area
+write_db $BUILD_DIR/2_floorplan.odb

@@ -1,0 +1,91 @@
+# PATHS
+set BUILD_DIR [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/wmf_top"}]
+set THREADS [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set PLATFORM_DIR [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+
+# SYNTHESIS
+set VT_TAGS {R L SL}
+set SYNTH_EFFORT high
+
+# Cells that the flow cannot take from synthesis, as in the tile.
+set DONT_USE {
+  DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN*
+  SDF* DHL* DLL*
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+}
+
+# MACROS
+set SRAM_MASTER fakeram7_2048x39
+set TILE_MASTER wmf_tile
+set TILE_VIEWS build/wmf_tile/views
+set MACRO_LEFS [list $PLATFORM_DIR/lef/$SRAM_MASTER.lef $TILE_VIEWS/wmf_tile.lef]
+foreach {key suffix} {SS ss TT tt FF ff} {
+  set MACRO_LIBS($key) [list $PLATFORM_DIR/lib/NLDM/$SRAM_MASTER.lib $TILE_VIEWS/wmf_tile_$suffix.lib]
+}
+
+# FLOORPLAN
+set SITE asap7sc7p5t
+set ASPECT_RATIO 1.6          ;# die width over height
+set EDGE_MARGIN 5.0           ;# die edge to the tiles and the macro row
+set CORE_INSET 1.08           ;# die edge to the first row
+set TILE_CHANNEL 12.0         ;# between tile rows and between tile columns
+set SRAM_CHANNEL 15.0         ;# shared pin channel of a macro pair
+set COLLECTOR_BAND 15.0       ;# east of the last tile column
+set BROADCAST_GAP 20.0        ;# least room between the macro row and the tiles
+set MACRO_HALO 0.5
+set SIGNAL_LAYERS {M2 M7}
+set CLOCK_LAYERS {M4 M7}
+set PIN_LAYER_VERTICAL M5
+set PIN_LAYER_HORIZONTAL M4
+set PIN_SIDES {
+  west  {clk rst_n flow_in_*}
+  east  {refined_out_*}
+  south {ring_* scan_* test_mode}
+}
+# Registers held to their part of the floorplan in global placement, by
+# instance name: each broadcast copy in its channel, the port flops by their
+# pins and the ring by the south edge.
+set PLACE_REGIONS {
+  upper_channel {u_bcast.upper_* u_bcast.u_upper_gate.*}
+  lower_channel {u_bcast.lower_* u_bcast.u_lower_gate.*}
+  input_stage   {u_input.pin_* u_input.ready* u_input.not_ready*}
+  collector     {u_collect.refined_out_* u_collect.skid_*}
+  ring          {u_ring.*}
+}
+set INPUT_STAGE_WIDTH 40.0
+set RING_HEIGHT 30.0
+set TAP_CELL TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+
+# POWER GRID
+set RAIL_WIDTH 0.018
+set M5_STRAP_WIDTH 0.12
+set M5_STRAP_PITCH 10.8
+set M6_STRAP_WIDTH 0.288
+set M6_STRAP_PITCH 21.6
+set M7_STRAP_WIDTH 0.544
+set M7_STRAP_PITCH 21.6
+set M8_STRAP_WIDTH 1.6
+set M8_STRAP_PITCH 10.8
+set M9_STRAP_WIDTH 1.6
+set M9_STRAP_PITCH 10.8
+set M6_M7_CUT_PITCH 0.078
+set M8_M9_CUT_PITCH 0.114
+set M8_RESISTANCE 8.4e-3
+set M9_RESISTANCE 8.9e-3
+
+# SCAN
+set SCAN_CHAINS 4
+set SCAN_FLOPS {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set SCAN_ENABLE scan_en
+set LOCKUP_LATCH DLLx1_ASAP7_75t_R
+set SYNC_FIRST_STAGES {*stage1*}
+
+# PLACEMENT
+# The hold buffers are slow at any load, so setup repair leaves them for the
+# hold repair after the tree.
+set PLACE_DONT_USE {HB*}
+set PLACE_DENSITY 0.55
+set PORT_BUFFER BUFx4_ASAP7_75t_R
+set MAX_WIRE_LENGTH 60         ;# longest unbuffered wire, um
+set SETUP_MARGIN 0
