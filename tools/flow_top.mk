@@ -1,0 +1,91 @@
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+THREADS ?= 4
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+TOP := wmf_top
+TOP_BUILD := build/$(TOP)
+TOP_ENV := DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TOP).json"))["files"]))')
+TOP_COMMON := flow/$(TOP)/settings.tcl flow/common/setup.tcl constraints/$(TOP).sdc
+TOP_TILE_VIEWS := build/wmf_tile/views/wmf_tile.lef $(foreach corner,ss tt ff,build/wmf_tile/views/wmf_tile_$(corner).lib)
+
+# A stage's stamp holds the sums of its inputs and of the tools, and is
+# rewritten only when these change, so a stage is redone for new content
+# and never for a new date.
+TOP_TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version
+define top_stamp
+	@mkdir -p $(@D)
+	@{ $(TOP_TOOL_VERSIONS); sha256sum $(1); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+define top_logged
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "$(TOP) $(2)"
+	@$(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+.PHONY: FORCE top-synth top-place top-early
+FORCE:
+
+# SYNTHESIS
+# The tile is a black box, timed by its own slow view.
+TOP_SYNTH_IN := tools/synth.tcl designs/$(TOP).json $(TOP_RTL) $(TOP_COMMON) build/wmf_tile/views/wmf_tile_ss.lib
+
+$(TOP_BUILD)/stamps/1_synth: $(TOP_SYNTH_IN) FORCE
+	$(call top_stamp,$(TOP_SYNTH_IN))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth
+	$(call top_logged,$(TOP_ENV) $(GATESYN) tools/synth.tcl $(TOP) wmf_tile,1_synth)
+	@grep -h "\[FLOW-040\]" $(TOP_BUILD)/logs/1_synth.log
+
+# FLOORPLAN
+TOP_FLOORPLAN_IN := $(TOP_BUILD)/1_synth.v flow/$(TOP)/floorplan.tcl $(TOP_COMMON) $(TOP_TILE_VIEWS)
+
+$(TOP_BUILD)/stamps/2_floorplan: $(TOP_FLOORPLAN_IN) FORCE
+	$(call top_stamp,$(TOP_FLOORPLAN_IN))
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/2_floorplan
+	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TOP)/floorplan.tcl,2_floorplan)
+	@grep -h "^outline" $(TOP_BUILD)/logs/2_floorplan.log
+
+# POWER GRID
+TOP_PDN_IN := $(TOP_BUILD)/2_floorplan.odb flow/$(TOP)/pdn.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/stamps/3_pdn: $(TOP_PDN_IN) FORCE
+	$(call top_stamp,$(TOP_PDN_IN))
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/stamps/3_pdn
+	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TOP)/pdn.tcl,3_pdn)
+
+# SCAN FLOP SWAP
+TOP_SCAN_IN := $(TOP_BUILD)/3_pdn.odb flow/common/scan_swap.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/stamps/4_scan: $(TOP_SCAN_IN) FORCE
+	$(call top_stamp,$(TOP_SCAN_IN))
+
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/stamps/4_scan
+	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/common/scan_swap.tcl,4_scan)
+
+# PLACEMENT
+# The picture is drawn by OpenROAD from the DEF, since the placer draws none.
+TOP_PLACE_IN := $(TOP_BUILD)/4_scan.odb flow/$(TOP)/place.tcl flow/common/scan_stitch.tcl \
+  flow/common/check_clock_gates.tcl flow/common/report_timing.tcl flow/common/picture.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/stamps/5_place: $(TOP_PLACE_IN) FORCE
+	$(call top_stamp,$(TOP_PLACE_IN))
+
+$(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def &: $(TOP_BUILD)/stamps/5_place
+	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TOP)/place.tcl,5_place)
+	$(call top_logged,$(TOP_ENV) STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl,5_place_picture)
+	@cat $(TOP_BUILD)/reports/5_place_summary.txt
+
+# EARLY SIGN-OFF
+top-early: $(TOP_BUILD)/5_place.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/5_place.def --out $(TOP_BUILD)/early
+
+top-synth: $(TOP_BUILD)/1_synth.v
+top-place: $(TOP_BUILD)/5_place.def
