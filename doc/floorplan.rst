@@ -1,0 +1,259 @@
+Floorplan
+=========
+
+The block is built as two levels. The tile ``wmf_tile`` is hardened once on
+M1 to M6 and placed twelve times. The top ``wmf_top`` holds the eight
+line-buffer macros, the input, window and broadcast logic, the collector
+and the ring, and routes its signals on M1 to M7 with power on M8 and M9.
+This note derives the sizes of both levels and explains where each part of
+the top sits. All placement, pin and grid scripts find their objects by
+query (macro masters, instance names of the RTL units, port name patterns).
+
+Tile outline
+------------
+
+The tile's floorplan sizes its core from the scan-swapped cell area at 68%
+utilization and an aspect of 1.0, then rounds both sides up to two sites
+and two rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesized cells
+     - 23,239
+   * - cell area after the scan swap
+     - 3,867.4 um2
+   * - core
+     - 75.492 x 75.600 um (67.8%)
+   * - die, with a 0.54 um margin
+     - 76.572 x 76.680 um
+   * - placed cells and utilization
+     - 24,608 cells, 69.6%
+
+Column and configuration pins are on the north edge (M5), result pins on
+the east edge (M4), and clock, reset and scan pins on the west edge (M4).
+Its supply pins are the M6 straps, every 2.7 um.
+
+Top outline
+-----------
+
+We build the outline from the height of the tile array, because the width
+then has room to spare at 1.6:1. Tile pitches are rounded down to the
+placement grid (0.054 um sites, 0.27 um rows), so no channel is wider than
+12 um:
+
+- The row pitch is floor((76.68 + 12) / 0.27) x 0.27 = 88.56 um, which
+  leaves horizontal channels of 11.88 um (44 rows).
+- The column pitch is floor((76.572 + 12) / 0.054) x 0.054 = 88.56 um,
+  which leaves vertical channels of 11.988 um.
+- The tile array is 3 x 88.56 + 76.68 = 342.36 um high and
+  2 x 88.56 + 76.572 = 253.69 um wide.
+- With 5 um margins, rounded up to 1,298 rows of core and a 1.08 um core
+  inset, the die is 352.62 um high.
+- The width is 1.6 x 352.62 = 564.19 um (10,408 sites of core).
+
+The width needed is 5 + 222.91 (macro row) + 20 (least broadcast gap) +
+253.69 (tiles) + 15 (collector band) + 5 = 521.6 um. The 42.6 um left over
+widens the gap between the macro row and the tiles to 62.6 um, where the
+window control and the first broadcast stage sit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+   * - die
+     - 0 to 564.192
+     - 0 to 352.620
+   * - macro row
+     - 5.022 to 227.934
+     - 180.900 to 347.500
+   * - tiles
+     - 290.520 to 544.212
+     - 5.130 to 347.490
+   * - collector band
+     - 544.212 to 563.112
+     - 1.080 to 351.540
+
+West band
+---------
+
+- The eight ``fakeram7_2048x39`` macros (20.33 x 166.6 um, all pins on the
+  west edge on M4) stand upright in one row along the north edge. Each line
+  buffer's even macro is mirrored (MY) and its odd macro upright (R0), so
+  the two face a shared 15.04 um pin channel. This keeps the address, data
+  and capture flops of both macros beside their pins, and puts the parity
+  multiplexer of each line buffer in its channel, so 132 bits rather than
+  264 leave the row. Neighbouring pairs stand back to back.
+- Macro x positions step by whole sites (20.358 um a macro, 15.012 um a
+  channel), so every macro is on the placement and manufacturing grids.
+- Line-buffer control and window assembly sit south of the macro row, the
+  input port flops in a 40 um strip by the west flow-in pins, and the ring
+  in a 30 um strip along the south edge under the macro row.
+- ``clk``, ``rst_n`` and ``flow_in_*`` are on the west edge below the
+  macro row, and ``refined_out_*`` on the east edge within 40 um of the
+  middle. ``ring_*``, ``scan_*``, ``scan_en`` and ``test_mode`` are on the
+  south edge under the macro row. Horizontal pins are on M4 and vertical
+  pins on M5.
+
+Tiles and channels
+------------------
+
+Tile ``t`` is placed in row ``t / 3`` and column ``t % 3``, row 0 at the
+south. Rows 0 and 2 are R0 and rows 1 and 3 are MX, so each pair of rows
+turns its north pins to one channel:
+
+- Channel A (between rows 0 and 1) carries the ``upper`` broadcast copy to
+  tiles 0 to 5.
+- Channel C (between rows 2 and 3) carries the ``lower`` copy to tiles 6 to
+  11.
+- Channel B (between rows 1 and 2) carries results only and has a soft
+  placement blockage.
+
+The second broadcast stage and its clock gate are held to their channel
+during global placement. The input port flops, the refined-out port flops
+and skid buffer, and the ring are held to their strips the same way. Both
+placers keep every other cell out of such a region, so the regions are
+removed once global placement has put their members in place, and the
+repair buffers of the broadcast and the results can then stand in the
+channels.
+
+The rows of the vertical channels are kept, each with a tap at both ends,
+so that buffers can stand at the tiles' result and scan pins. The macro
+halo is 0.5 um.
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+Above the tiles the top has only M7, which runs north and south, so every
+east-west wire runs in a horizontal channel, on M4 and M6 for long runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - M4 tracks
+     - M6 tracks, less straps
+     - broadcast
+     - credits and acks
+     - results
+     - total
+   * - A
+     - 247
+     - 185 - 11 = 174
+     - 216
+     - 6 + 2
+     - 60 (tiles 0, 1)
+     - 284 of 421
+   * - B
+     - 247
+     - 185 - 6 = 179
+     - 0
+     - 4
+     - 120 (tiles 3, 4, 6, 7)
+     - 124 of 426
+   * - C
+     - 247
+     - 185 - 6 = 179
+     - 216
+     - 6 + 2
+     - 60 (tiles 9, 10)
+     - 284 of 426
+
+Each broadcast copy is 165 column bits, one valid, six last flags, 30 slot
+bits (five a tile) and 14 configuration bits. A tile result is 29 data bits
+and a valid. Tiles in column 2 face the collector band directly and use no
+channel. If all results of rows 0 and 1 went through channel A, it would
+carry 346 wires, 82% of its tracks. Global routing of the placed top ended
+with no overflow. Its fullest spot (92%) lies at the south edge of the
+macro row, where the line buffers' read data leaves the pin channels.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.27
+   * - M5
+     - straps, also over the line-buffer macros
+     - 0.12
+     - 10.8
+   * - M6
+     - straps
+     - 0.288
+     - 21.6
+   * - M7
+     - straps, also over the tiles
+     - 0.544
+     - 21.6
+   * - M8
+     - straps, to the die edge
+     - 1.6
+     - 10.8
+   * - M9
+     - straps, to the die edge, block pins
+     - 1.6
+     - 10.8
+
+- The M9 straps keep one pitch from the die origin: VSS at x = 3.78 +
+  10.8 k um and VDD at x = 9.18 + 10.8 k um. The M8 straps have the same
+  positions in y. A bump site on any M9 strap of its net can feed the grid.
+- The line-buffer macros' M4 rails are joined by the M5 straps that cross
+  them, two of each net per macro. The tiles' M6 rails are joined by the
+  M7 straps that cross them, three or four of each net per tile.
+- The V6 arrays (M6 to M7) are cut at a 0.078 um pitch and the V8 arrays
+  (M8 to M9) at 0.114 um, because the default arrays break the cut spacing
+  rules.
+- The kit gives M8 and M9 no resistance. The grid step sets them to 8.4 and
+  8.9 mohm/um before the grid check.
+
+Placement results
+-----------------
+
+The figures below come from the placed top with the tile's views written
+from its placed database (76.572 x 76.680 um), at SS with ideal clocks in
+functional mode. Slack includes 20 ps of uncertainty and 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized cells (tile as a black box)
+     - 9,179
+   * - placed cells
+     - 17,395 (R 78.5%, L 9.3%, SL 12.2%)
+   * - cell area
+     - 2,457 um2
+   * - utilization (cells, taps and macros over the core)
+     - 51.1%
+   * - setup WNS, TNS
+     - +56.8 ps, 0 ps
+   * - scan chains
+     - 4 of 860 or 861 top flops, one lockup latch
+   * - global route
+     - 397 mm of wire, no overflow
+
+The placement step takes about 12 s and 0.8 GB with four threads, and each
+of the other layout steps under a second.
+
+Open points
+-----------
+
+- Figures that depend on the tile are only as good as its present views,
+  which come from its placed database before the tree. They will move when
+  the tile is routed.
+- Hold, the clock tree, routing and static drop have not been run on the
+  top yet. The bump sites are not stated, so the grid has only been checked
+  for connectivity.
