@@ -114,7 +114,6 @@ module wmf_tile_tb;
   // BENCH VIEW OF THE PROTOCOL
   int     credit = 1;                    // the bench owns it after reset
   int     token = 1;
-  int     windows_opened = 0;
   int     windows_filled = 0;
   int     credits_back = 0;
   longint fill_cycle [$];
@@ -137,7 +136,6 @@ module wmf_tile_tb;
   task automatic forget_traffic();
     credit = 1;
     token = 1;
-    windows_opened = 0;
     windows_filled = 0;
     credits_back = 0;
     bound_reported = -1;
@@ -205,8 +203,6 @@ module wmf_tile_tb;
 
       // Beats taken
       if (rst_n === 1'b1 && col_valid && col_slots != 0) begin
-        if (col_slots[0])
-          windows_opened++;
         if (col_last) begin
           fill_cycle.push_back(cycle);
           windows_filled++;
