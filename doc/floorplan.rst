@@ -198,7 +198,7 @@ Power grid
      - 0.544
      - 21.6
    * - M8
-     - straps, to the die edge
+     - straps
      - 1.6
      - 10.8
    * - M9

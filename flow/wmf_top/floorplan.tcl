@@ -37,7 +37,7 @@ set row_pitch [expr {floor(($tile_height + $TILE_CHANNEL) / $row_height) * $row_
 set tiles_height [expr {3 * $row_pitch + $tile_height}]
 set core_height [expr {ceil(($tiles_height + 2 * ($EDGE_MARGIN - $CORE_INSET)) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $CORE_INSET}]
-set core_width [expr {round(($ASPECT_RATIO * $die_height - 2 * $CORE_INSET) / $site_width) * $site_width}]
+set core_width [expr {floor(($ASPECT_RATIO * $die_height - 2 * $CORE_INSET) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $CORE_INSET}]
 
 set sram_pitch [expr {ceil($sram_width / $site_width) * $site_width}]

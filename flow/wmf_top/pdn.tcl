@@ -18,7 +18,7 @@ add_pdn_stripe -grid core -layer M2 -width $RAIL_WIDTH -followpins
 add_pdn_stripe -grid core -layer M5 -width $M5_STRAP_WIDTH -pitch $M5_STRAP_PITCH -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width $M6_STRAP_WIDTH -pitch $M6_STRAP_PITCH -offset 5.4
 add_pdn_stripe -grid core -layer M7 -width $M7_STRAP_WIDTH -pitch $M7_STRAP_PITCH -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width $M8_STRAP_WIDTH -pitch $M8_STRAP_PITCH -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $M8_STRAP_WIDTH -pitch $M8_STRAP_PITCH -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width $M9_STRAP_WIDTH -pitch $M9_STRAP_PITCH -offset 2.7 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

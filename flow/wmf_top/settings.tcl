@@ -26,6 +26,9 @@ foreach {key suffix} {SS ss TT tt FF ff} {
 # FLOORPLAN
 set SITE asap7sc7p5t
 set ASPECT_RATIO 1.6          ;# die width over height
+set MAX_ASPECT 1.6
+# Standard cells over the whole core, which the tiles and macros fill by half.
+set UTILIZATION_RANGE {0.01 0.04}
 set EDGE_MARGIN 5.0           ;# die edge to the tiles and the macro row
 set CORE_INSET 1.08           ;# die edge to the first row
 set TILE_CHANNEL 12.0         ;# between tile rows and between tile columns
@@ -33,7 +36,14 @@ set SRAM_CHANNEL 15.0         ;# shared pin channel of a macro pair
 set COLLECTOR_BAND 15.0       ;# east of the last tile column
 set BROADCAST_GAP 20.0        ;# least room between the macro row and the tiles
 set MACRO_HALO 0.5
+set MACRO_ORIENTATIONS {
+  *_even.u_macro MY
+  *_odd.u_macro  R0
+  tile*          {R0 MX}
+}
 set SIGNAL_LAYERS {M2 M7}
+set MAX_ROUTING_LAYER M7
+set SUPPLY_PIN_LAYER M9
 set CLOCK_LAYERS {M4 M7}
 set PIN_LAYER_VERTICAL M5
 set PIN_LAYER_HORIZONTAL M4
