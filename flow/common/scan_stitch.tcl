@@ -178,7 +178,7 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
         [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
         set data [odb::dbNet_create $block "scan_lockup_${chain}_${chain_lockups}_q"]
         [$latch findITerm Q] connect $data
-        $latch setLocation {*}[[$previous_inst getLocation]]
+        $latch setLocation {*}[$previous_inst getLocation]
         $latch setPlacementStatus PLACED
         incr chain_lockups
       }
