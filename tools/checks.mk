@@ -1,0 +1,133 @@
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+THREADS ?= 4
+LAYPNR ?= laypnr
+POPPY ?= poppy
+YOSYS ?= yosys
+CHECKS_DIR := build/checks
+SCAN_SEED ?= 1
+SCAN_TIMEOUT ?= 1800
+FLAT_TIMEOUT ?= 3600
+FLAT_SPEF_TILE ?= build/signoff/wmf_tile/parasitics
+FLAT_SPEF_TOP ?= build/signoff/wmf_top/parasitics
+
+.PHONY: scan scan-tile scan-top vt vt-tile vt-top flat-timing flat-timing-placed
+
+# NETLISTS
+# Arguments: design, copy to write. Cells without connections (taps, fill)
+# are left out of the copy.
+define placed_netlist
+	@mkdir -p $(dir $(2))
+	@test -f build/$(1)/5_place.odb || { echo "$(1): build/$(1)/5_place.odb is missing"; exit 1; }
+	@echo "write_verilog $(2).placed" | $(LAYPNR) -no_init -no_splash -threads $(THREADS) \
+	  -db build/$(1)/5_place.odb -exit /dev/stdin > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	@python3 flow/common/netlist_copy.py $(2).placed $(2) --top $(1)
+	@echo "$(1): build/$(1)/5_place.odb"
+endef
+
+# The routed netlist is taken if it is newer than the placed database.
+define latest_netlist
+	$(if $(shell test -f build/$(1)/final.v && test ! build/$(1)/5_place.odb -nt build/$(1)/final.v && echo routed),
+	@mkdir -p $(dir $(2))
+	@python3 flow/common/netlist_copy.py build/$(1)/final.v $(2) --top $(1)
+	@echo "$(1): build/$(1)/final.v",
+	$(call placed_netlist,$(1),$(2)))
+endef
+
+# SCAN SHIFT
+# Cell models come from the Liberty files of every threshold, and the clock
+# gates, which Liberty gives no function, from tests/scan.
+SCAN_LIBS = $(foreach vt,R L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*)))))
+SCAN_MODELS = $(CHECKS_DIR)/scan/cells.v tests/scan/clock_gates.v
+
+$(CHECKS_DIR)/scan/cells.v:
+	@mkdir -p $(@D)
+	$(YOSYS) -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new" \
+	  > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
+	@mv $@.new $@
+
+# Arguments: design, files, simulator options. Passes only on the bench's
+# last line.
+define scan_run
+	@cd $(CHECKS_DIR)/scan/$(1) && status=0 && \
+	  timeout $(SCAN_TIMEOUT) $(POPPY) sim $(2) --top scan_tb --timescale 1ns/1ps -nospecify \
+	    --threads $(THREADS) --seed $(SCAN_SEED) +seed=$(SCAN_SEED) -f chains.args $(3) > sim.log 2>&1 || status=$$?; \
+	  grep -E "^chain|SCAN|FATAL|Error" sim.log | head -20; \
+	  if [ $$status -ne 0 ] || ! grep -qx "SCAN PASS" sim.log; then \
+	    echo "scan $(1): FAIL, exit $$status ($(CHECKS_DIR)/scan/$(1)/sim.log)"; exit 1; \
+	  fi
+endef
+
+scan: scan-tile scan-top
+
+scan-tile: $(SCAN_MODELS)
+	$(call latest_netlist,wmf_tile,$(CHECKS_DIR)/scan/wmf_tile/netlist.v)
+	python3 tests/scan/chains.py $(CHECKS_DIR)/scan/wmf_tile/netlist.v --top wmf_tile \
+	  --plusargs $(CHECKS_DIR)/scan/wmf_tile/chains.args
+	$(call scan_run,wmf_tile,$(abspath $(SCAN_MODELS)) netlist.v $(abspath tests/scan/scan_tb.sv))
+
+scan-top: $(SCAN_MODELS)
+	$(call latest_netlist,wmf_tile,$(CHECKS_DIR)/scan/wmf_top/wmf_tile.v)
+	$(call latest_netlist,wmf_top,$(CHECKS_DIR)/scan/wmf_top/netlist.v)
+	python3 tests/scan/chains.py $(CHECKS_DIR)/scan/wmf_top/netlist.v --top wmf_top \
+	  --macro wmf_tile=$(CHECKS_DIR)/scan/wmf_top/wmf_tile.v --plusargs $(CHECKS_DIR)/scan/wmf_top/chains.args
+	$(call scan_run,wmf_top,$(abspath $(SCAN_MODELS) tb/models/fakeram7_2048x39.v) wmf_tile.v netlist.v \
+	  $(abspath tests/scan/scan_tb.sv),+define+SCAN_TOP)
+
+# THRESHOLD MIX AND LEAKAGE
+# Arguments: design, macro Liberty files. The routed database is taken if it
+# is newer than the placed one.
+define vt_run
+	@database=build/$(1)/5_place.odb; \
+	if [ -f build/$(1)/final.odb ] && [ ! build/$(1)/5_place.odb -nt build/$(1)/final.odb ]; then database=build/$(1)/final.odb; fi; \
+	mkdir -p $(CHECKS_DIR)/vt; \
+	DESIGN=$(1) DATABASE=$$database MACRO_LIBS="$(2)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/report_vt.tcl > $(CHECKS_DIR)/vt/$(1).log 2>&1; \
+	status=$$?; grep -A8 "^vt $(1)" $(CHECKS_DIR)/vt/$(1).log || tail -5 $(CHECKS_DIR)/vt/$(1).log; exit $$status
+endef
+
+vt: vt-tile vt-top
+
+vt-tile:
+	$(call vt_run,wmf_tile,)
+
+vt-top:
+	$(call vt_run,wmf_top,$(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib build/wmf_tile/views/wmf_tile_tt.lib)
+
+# FLAT TIMING
+# One session for each mode and corner, each linking every tile instance to
+# the tile's netlist and its parasitics. All four run before the verdict.
+# Argument: none for a run without parasitics.
+define flat_runs
+	@status=0; \
+	for run in func:SS func:FF shift:SS shift:FF; do \
+	  mode=$${run%:*}; corner=$${run#*:}; code=0; \
+	  MODE=$$mode CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(if $(1),PARASITICS=none,TOP_SPEF=$(FLAT_SPEF_TOP)/$$corner.spef TILE_SPEF=$(FLAT_SPEF_TILE)/$$corner.spef) \
+	    TOP_NETLIST=$(CHECKS_DIR)/flat/wmf_top.v TILE_NETLIST=$(CHECKS_DIR)/flat/wmf_tile.v REPORTS=$(CHECKS_DIR)/flat \
+	    timeout $(FLAT_TIMEOUT) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl \
+	    > $(CHECKS_DIR)/flat/$${mode}_$$corner.log 2>&1 || code=$$?; \
+	  sed -n '/^flat timing /,$$p' $(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
+	  if [ $$code -ne 0 ]; then \
+	    echo "flat timing $$mode $$corner: FAIL, exit $$code ($(CHECKS_DIR)/flat/$${mode}_$$corner.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+endef
+
+flat-timing:
+	@for file in build/wmf_tile/final.v build/wmf_top/final.v \
+	  $(foreach corner,SS FF,$(FLAT_SPEF_TILE)/$(corner).spef $(FLAT_SPEF_TOP)/$(corner).spef); do \
+	  test -f $$file || { echo "flat timing: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(CHECKS_DIR)/flat
+	@python3 flow/common/netlist_copy.py build/wmf_tile/final.v $(CHECKS_DIR)/flat/wmf_tile.v --top wmf_tile
+	@python3 flow/common/netlist_copy.py build/wmf_top/final.v $(CHECKS_DIR)/flat/wmf_top.v --top wmf_top
+	$(call flat_runs,)
+
+# Placed netlists without parasitics or a clock tree, as an early look at
+# the paths across the tile ports. Hold is not yet repaired there.
+flat-timing-placed:
+	$(call placed_netlist,wmf_tile,$(CHECKS_DIR)/flat/wmf_tile.v)
+	$(call placed_netlist,wmf_top,$(CHECKS_DIR)/flat/wmf_top.v)
+	$(call flat_runs,none)
