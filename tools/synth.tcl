@@ -35,7 +35,9 @@ foreach vt $VT_TAGS {
     lappend libraries [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]] 0]
   }
 }
+# Hardened blocks come from their own views below.
 foreach macro $macros {
+  if {$macro in $blackboxes} continue
   lappend libraries $platform/lib/NLDM/$macro.lib
 }
 foreach box $blackboxes {
