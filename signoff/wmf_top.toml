@@ -46,3 +46,50 @@ reason = "driven on ring_clk, taken through the ring reset synchronizer"
 
 [power]
 workload = "test=workload"
+
+# Every port, the clocks included, is driven by a BUFx4 and loaded with 4 fF.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The ring master drives its reset on ring_clk, with the ring's budget.
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 5.0]
+
+# Scan ports take half of the shift period, and a tenth of clk in functional mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0667]
+output_ns = [0.0, 0.0667]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# In shift the functional ports keep their functional budgets.
+[[timing.port]]
+name = "flow_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.434]
+output_ns = [0.0, 0.434]
+
+[[timing.port]]
+name = "refined_out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "ring_in"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_out"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
