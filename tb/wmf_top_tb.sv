@@ -708,7 +708,7 @@ module wmf_top_tb;
       $display("workload frame %0d: %0d x %0d, line %0.1f cycles, frame %0.0f cycles, overhead %0.0f cycles",
                f, width, lines, line, period, period - lines * line);
 
-      // Sustained rate: the credit loop must keep twelve tiles busy
+      // The credit loop must keep twelve tiles busy
       sustained_rate : assert (line * 12.0 <= width * 25.0 + 12.0 * 4.0)
       else fail($sformatf("line of %0d pixels takes %0.1f cycles, want %0.1f", width, line, width * 25.0 / 12.0));
 
@@ -730,7 +730,7 @@ module wmf_top_tb;
     $display("FIGURE cycles %0d", last_output_cycle - first_in_cycle + 1);
   endtask
 
-  // REGISTER MAP
+  // RING RUN
   task automatic check_counters(input string when);
     ring_expect(PIXELS_IN, 16'(pixels_in), {when, ": PIXELS_IN low"});
     ring_expect(PIXELS_IN + 8'd1, 16'(pixels_in >> 16), {when, ": PIXELS_IN high"});
