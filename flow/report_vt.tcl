@@ -39,7 +39,7 @@ if {$total == 0} {
 }
 
 # LEAKAGE
-with_output_to_variable power { report_power }
+with_output_to_variable power { report_power -digits 5 }
 set leakage {}
 foreach group {Sequential Combinational Clock Macro Total} {
   if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)" $power -> watts]} {
