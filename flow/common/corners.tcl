@@ -1,0 +1,55 @@
+set design $::env(DESIGN)
+set build build/$design
+if {[info exists ::env(BUILD_DIR)]} { set build $::env(BUILD_DIR) }
+set platform /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} { set platform $::env(PLATFORM_DIR) }
+set corner SS
+set reports $build/reports
+file mkdir $reports
+
+source flow/$design/settings.tcl
+
+# TECHNOLOGY AND CELLS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $VT_TAGS {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {[info exists MACRO_LEFS]} {
+  foreach lef $MACRO_LEFS { read_lef $lef }
+}
+
+# LIBRARIES
+# Setup is repaired at SS, hold at SS and FF, so both are loaded.
+define_corners SS FF
+foreach timing_corner {SS FF} {
+  foreach vt $VT_TAGS {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      read_liberty -corner $timing_corner \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${timing_corner}_nldm_*.lib*]] 0]
+    }
+  }
+  if {[info exists MACRO_LIBS($timing_corner)]} {
+    foreach lib $MACRO_LIBS($timing_corner) { read_liberty -corner $timing_corner $lib }
+  }
+}
+
+# Reads a saved stage with its constraints and wire values. The tree's
+# stages read the constraints as built, with port budgets at the mean
+# clock arrival.
+proc load_stage {stage} {
+  global build design platform
+  read_db $build/$stage.odb
+  if {$stage ni {5_place}} { set ::clock_tree_built 1 }
+  read_sdc constraints/$design.sdc
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# The flow times scan paths with the functional clock. The scan enable is
+# left free, so that shift paths get hold repair, and its setup is not
+# judged, because sign-off holds it constant in every mode.
+proc free_scan_enable {} {
+  global SCAN_ENABLE
+  unset_case_analysis [get_ports [list $SCAN_ENABLE test_mode]]
+  set_false_path -setup -from [get_ports $SCAN_ENABLE]
+}

@@ -1,0 +1,47 @@
+source flow/common/corners.tcl
+load_stage 7_route
+free_scan_enable
+
+# FILLER CELLS
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the wires. Each threshold's rows take fillers of their own.
+set FILLERS {}
+foreach vt $VT_TAGS {
+  lappend FILLERS FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $FILLERS
+global_connect
+check_placement -verbose
+
+# FINAL DATABASE
+# Written before extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# EXTRACTION
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+# CHECKS AND REPORTS
+set report_stage final
+source flow/common/report_timing.tcl
+report_checks -path_delay min -scene FF -group_path_count 10 -digits 1 > $reports/final_hold.rpt
+report_clock_skew -digits 1 > $reports/final_skew.rpt
+detailed_route -check_only -output_drc $reports/final_drc.rpt -verbose 0
+set channel [open $reports/final_drc.rpt]
+set drc_count [regexp -all {violation type} [read $channel]]
+close $channel
+set lines [list \
+  [format "hold WNS %.1f ps at FF, TNS %.1f ps" [worst_slack -min -scene FF] [total_negative_slack -min -scene FF]] \
+  [format "setup WNS %.1f ps at FF" [worst_slack -max -scene FF]] \
+  "router violations $drc_count" \
+  "antenna violations [check_antennas]" \
+  "wiring faults [check_wiring]"]
+set channel [open $reports/final_summary.txt a]
+foreach line $lines {
+  puts $line
+  puts $channel $line
+}
+close $channel
