@@ -3,6 +3,7 @@ THREADS ?= 4
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 SIGNOFF ?= signoff
 
 TILE := wmf_tile
@@ -28,7 +29,7 @@ define logged
 	@$(1) > $(TILE_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TILE_BUILD)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: FORCE tile-synth tile-place tile-views tile-check tile-early
+.PHONY: FORCE tile-synth tile-place tile-cts tile-route tile-final tile-views tile-check tile-early
 FORCE:
 
 # SYNTHESIS
@@ -81,10 +82,50 @@ $(TILE_BUILD)/5_place.odb $(TILE_BUILD)/5_place.def &: $(TILE_BUILD)/stamps/5_pl
 	$(call logged,$(TILE_ENV) STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl,5_place_picture)
 	@cat $(TILE_BUILD)/reports/5_place_summary.txt
 
+# CLOCK TREE
+TILE_CTS_IN := $(TILE_BUILD)/5_place.odb flow/$(TILE)/cts.tcl flow/common/corners.tcl \
+  flow/common/report_timing.tcl $(TILE_COMMON)
+
+$(TILE_BUILD)/stamps/6_cts: $(TILE_CTS_IN) FORCE
+	$(call content_stamp,$(TILE_CTS_IN))
+
+$(TILE_BUILD)/6_cts.odb: $(TILE_BUILD)/stamps/6_cts
+	$(call logged,$(TILE_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TILE)/cts.tcl,6_cts)
+	@cat $(TILE_BUILD)/reports/6_cts_summary.txt
+
+# ROUTING
+TILE_ROUTE_IN := $(TILE_BUILD)/6_cts.odb flow/$(TILE)/route.tcl flow/common/corners.tcl \
+  flow/common/report_timing.tcl $(TILE_COMMON)
+
+$(TILE_BUILD)/stamps/7_route: $(TILE_ROUTE_IN) FORCE
+	$(call content_stamp,$(TILE_ROUTE_IN))
+
+$(TILE_BUILD)/7_route.odb: $(TILE_BUILD)/stamps/7_route
+	$(call logged,$(TILE_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TILE)/route.tcl,7_route)
+	@cat $(TILE_BUILD)/reports/7_groute_repaired_summary.txt
+
+# FINAL DATABASE AND GDS
+# KLayout merges the cells' GDS, and OpenROAD draws the picture from the DEF.
+TILE_FINAL := $(foreach file,final.odb final.def final.v final.spef final.gds final.png,$(TILE_BUILD)/$(file))
+TILE_FINAL_IN := $(TILE_BUILD)/7_route.odb flow/$(TILE)/finish.tcl flow/common/corners.tcl \
+  flow/common/report_timing.tcl flow/common/merge_gds.py flow/common/picture.tcl $(TILE_COMMON)
+
+$(TILE_BUILD)/stamps/final: $(TILE_FINAL_IN) FORCE
+	$(call content_stamp,$(TILE_FINAL_IN))
+
+$(TILE_FINAL) &: $(TILE_BUILD)/stamps/final
+	@rm -f $(TILE_BUILD)/reports/final_summary.txt
+	$(call logged,$(TILE_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TILE)/finish.tcl,final)
+	$(call logged,$(TILE_ENV) $(KLAYOUT) -zz -r flow/common/merge_gds.py,final_gds)
+	$(call logged,$(TILE_ENV) STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl,final_picture)
+	@convert $(TILE_BUILD)/final.png -resize 560x560 -colors 64 $(TILE_BUILD)/final_small.png
+	@cat $(TILE_BUILD)/reports/final_summary.txt
+
 # VIEWS
-# Each corner's timing view comes from a session of its own.
+# Each corner's timing view comes from a session of its own, on the final
+# database and its extracted parasitics.
 TILE_VIEWS := $(TILE_BUILD)/views/$(TILE).lef $(foreach corner,ss tt ff,$(TILE_BUILD)/views/$(TILE)_$(corner).lib)
-TILE_VIEWS_IN := $(TILE_BUILD)/5_place.odb flow/$(TILE)/views.tcl $(TILE_COMMON)
+TILE_VIEWS_IN := $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/$(TILE)/views.tcl $(TILE_COMMON)
 
 $(TILE_BUILD)/stamps/views: $(TILE_VIEWS_IN) FORCE
 	$(call content_stamp,$(TILE_VIEWS_IN))
@@ -105,4 +146,7 @@ tile-early: $(TILE_BUILD)/5_place.def
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-place: $(TILE_BUILD)/5_place.def
+tile-cts: $(TILE_BUILD)/6_cts.odb
+tile-route: $(TILE_BUILD)/7_route.odb
+tile-final: $(TILE_FINAL)
 tile-views: $(TILE_VIEWS)
