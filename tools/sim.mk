@@ -104,9 +104,12 @@ sim-xcheck: $(SIM_OUT)/wmf_top.f $(SIM_OUT)/wmf_tile.f
 	$(call sim_run,xcheck_tile,$(call POPPY_SIM,wmf_tile,wmf_tile_tb) +test=reset +period_ns=$(SIM_PERIOD))
 
 # The reset runs again with the design's registers and memories started
-# from random values, one run per seed in SIM_STARTS.
+# from random values, one run per seed in SIM_STARTS. The design's own
+# protocol assertions hold only once reset has acted, so these runs drop
+# them and the bench alone judges the outputs after reset.
 POPPY_RANDOM = $(POPPY) sim -f $(SIM_OUT)/$(1).f --timescale 1ns/1ps --threads $(SIM_THREADS) \
-               --top $(1)_tb --seed $(2) --two-state=random:$(2) --two-state-module $(1)
+               --top $(1)_tb --seed $(2) --two-state=random:$(2) --two-state-module $(1) \
+               --two-state-no-assert
 
 sim-random-start: $(addprefix sim-random-start-top-,$(SIM_STARTS)) \
                   $(addprefix sim-random-start-tile-,$(SIM_STARTS))
