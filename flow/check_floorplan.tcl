@@ -201,7 +201,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   set last ""
   set flops 0
   while {1} {
-    set step [next_step $net 6]
+    set step [next_step $net 12]
     if {![llength $step]} {
       miss "chain $chain breaks after [expr {$last eq {} ? {scan_in} : [$last getName]}]"
       break
