@@ -83,6 +83,12 @@ $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def &: $(TOP_BUILD)/stamps/5_place
 	$(call top_logged,$(TOP_ENV) STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl,5_place_picture)
 	@cat $(TOP_BUILD)/reports/5_place_summary.txt
 
+# CHECKS
+top-check: $(TOP_BUILD)/5_place.def
+	@mkdir -p $(TOP_BUILD)/logs
+	@$(TOP_ENV) $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(TOP_BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(check_floorplan|MISS|Error)' $(TOP_BUILD)/logs/check_floorplan.log; exit $$status
+
 # EARLY SIGN-OFF
 top-early: $(TOP_BUILD)/5_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/5_place.def --out $(TOP_BUILD)/early
