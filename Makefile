@@ -4,14 +4,15 @@ SIGNOFF ?= signoff
 export PROJECT_ROOT THREADS
 
 .PHONY: all model-test cases cases-check bench-signoff early-signoff \
-        floorplan-check slack-check ci signoff model
+        floorplan-check slack-check flow ci signoff
 
-all: tile-place top-place
+all: flow
 
--include tools/flow_tile.mk
--include tools/flow_top.mk
--include tools/sim.mk
--include tools/equiv.mk
+include tools/flow_tile.mk
+include tools/flow_top.mk
+include tools/sim.mk
+include tools/equiv.mk
+include tools/checks.mk
 
 # REFERENCE MODEL AND CASES
 model-test:
@@ -30,29 +31,46 @@ cases-check:
 	diff -r tests/cases/top build/cases_check/tests/cases/top
 
 # SIGN-OFF, FUNCTION GROUP
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench-signoff:
-	$(SIGNOFF) run signoff/wmf_tile.toml --only $(BENCH_CHECKS) --out build/signoff/wmf_tile.bench
-	$(SIGNOFF) run signoff/wmf_top.toml --only $(BENCH_CHECKS) --out build/signoff/wmf_top.bench
+	$(SIGNOFF) run signoff/wmf_tile.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/wmf_tile.bench
+	$(SIGNOFF) run signoff/wmf_top.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/wmf_top.bench
+
+# FLOW
+# The top is placed against the tile's views, so the tile goes first.
+flow:
+	$(MAKE) tile-place
+	$(MAKE) tile-views
+	$(MAKE) top-place
 
 # SIGN-OFF, CONSTRAINTS BEFORE ROUTING
-early-signoff: build/wmf_tile/5_place.def build/wmf_top/5_place.def
-	$(SIGNOFF) run signoff/wmf_tile.toml --early build/wmf_tile/5_place.def --out build/signoff/wmf_tile.early
-	$(SIGNOFF) run signoff/wmf_top.toml --early build/wmf_top/5_place.def --out build/signoff/wmf_top.early
+early-signoff:
+	$(SIGNOFF) run signoff/wmf_tile.toml -j $(THREADS) --early build/wmf_tile/5_place.def --out build/signoff/wmf_tile.early
+	$(SIGNOFF) run signoff/wmf_top.toml -j $(THREADS) --early build/wmf_top/5_place.def --out build/signoff/wmf_top.early
 
 # FLOORPLAN, SCAN AND SLACK CHECKS
-floorplan-check: build/wmf_tile/5_place.odb build/wmf_top/5_place.odb
-	$(PNR) -exit -no_init flow/check_floorplan.tcl -design wmf_tile
-	$(PNR) -exit -no_init flow/check_floorplan.tcl -design wmf_top
+floorplan-check: tile-check top-check
+
+SLACK_REPORTS ?= build/wmf_tile/reports/5_place_summary.txt build/wmf_top/reports/5_place_summary.txt
 
 slack-check:
-	python3 flow/check_slack.py build/wmf_tile/reports/5_place.timing build/wmf_top/reports/5_place.timing
+	python3 flow/check_slack.py $(SLACK_REPORTS)
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-check bench-signoff tile-place top-place early-signoff floorplan-check slack-check equiv
+ci:
+	$(MAKE) model-test
+	$(MAKE) cases-check
+	$(MAKE) bench-signoff
+	$(MAKE) flow
+	$(MAKE) early-signoff
+	$(MAKE) floorplan-check
+	$(MAKE) slack-check
+	$(MAKE) equiv
+	$(MAKE) scan
+	$(MAKE) vt
 
 # WHOLE SIGN-OFF
 signoff:
-	$(SIGNOFF) run signoff/wmf_tile.toml
-	$(SIGNOFF) run signoff/wmf_top.toml
+	$(SIGNOFF) run signoff/wmf_tile.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/wmf_top.toml -j $(THREADS)
