@@ -378,6 +378,12 @@ is executed after the core reset ends, against the reset values. One
 whose execution the reset interrupted is executed again, and its reply
 gives the value read the second time.
 
+At power-up the ring's flops hold no defined value until ``ring_rst_n``
+has acted, and the core could take a stray request from them. The ring
+reset must therefore have been low for its minimum length before
+``rst_n`` is released for the first time. Later, either reset can be
+applied alone.
+
 A ring reset drops a command being received and a reply being sent. A
 command whose last bit was received before the ring reset took effect is
 still executed in the core, without a reply. The core domain goes on.
