@@ -38,9 +38,10 @@ bench-signoff:
 	$(SIGNOFF) run signoff/wmf_top.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/wmf_top.bench
 
 # FLOW
-# The top is placed against the tile's views, so the tile goes first.
+# The top is placed against the routed tile's views, so the tile goes first.
 flow:
 	$(MAKE) tile-place
+	$(MAKE) tile-final
 	$(MAKE) tile-views
 	$(MAKE) top-place
 
@@ -52,7 +53,8 @@ early-signoff:
 # FLOORPLAN, SCAN AND SLACK CHECKS
 floorplan-check: tile-check top-check
 
-SLACK_REPORTS ?= build/wmf_tile/reports/5_place_summary.txt build/wmf_top/reports/5_place_summary.txt
+SLACK_REPORTS ?= build/wmf_tile/reports/5_place_summary.txt build/wmf_tile/reports/final_summary.txt \
+                 build/wmf_top/reports/5_place_summary.txt
 
 slack-check:
 	python3 flow/check_slack.py $(SLACK_REPORTS)

@@ -4,7 +4,17 @@ import sys
 from pathlib import Path
 
 PENDING = Path("signoff/pending")
-SLACK = re.compile(r"^setup WNS (-?[0-9.]+) ps, TNS (-?[0-9.]+) ps")
+
+# FIGURES IN A STAGE SUMMARY
+FIGURES = {
+    "setup": re.compile(r"^setup WNS (-?[0-9.]+) ps, TNS"),
+    "hold": re.compile(r"^hold WNS (-?[0-9.]+) ps"),
+    "router": re.compile(r"^router violations (\d+)"),
+    "antenna": re.compile(r"^antenna violations (\d+)"),
+    "wiring": re.compile(r"^wiring faults (\d+)"),
+}
+COUNTS = {"router", "antenna", "wiring"}
+REQUIRED = {"setup"}
 
 
 def pending_keys():
@@ -23,27 +33,28 @@ def main(reports):
     failed = False
     for report in reports:
         path = Path(report)
-        design = path.parts[-3]
-        stage = path.name.replace("_summary.txt", "")
-        key = f"{design}.{stage}.setup"
+        prefix = f"{path.parts[-3]}.{path.name.replace('_summary.txt', '')}"
         if not path.exists():
-            print(f"FAIL {key}: {report} is missing")
+            print(f"FAIL {prefix}: {report} is missing")
             failed = True
             continue
-        found = [SLACK.match(line) for line in path.read_text().splitlines()]
-        found = [match for match in found if match]
-        if len(found) != 1:
-            print(f"FAIL {key}: no single setup line in {report}")
-            failed = True
-            continue
-        wns, tns = (float(value) for value in found[0].groups())
-        if wns >= 0:
-            print(f"PASS {key}: WNS {wns} ps")
-        elif key in listed:
-            print(f"OPEN {key}: WNS {wns} ps, TNS {tns} ps, listed in {PENDING}")
-        else:
-            print(f"FAIL {key}: WNS {wns} ps, TNS {tns} ps, not listed in {PENDING}")
-            failed = True
+        lines = path.read_text().splitlines()
+        for name, pattern in FIGURES.items():
+            key = f"{prefix}.{name}"
+            values = [float(match.group(1)) for match in map(pattern.match, lines) if match]
+            if not values:
+                if name in REQUIRED:
+                    print(f"FAIL {key}: no such line in {report}")
+                    failed = True
+                continue
+            bad = [value for value in values if (value > 0 if name in COUNTS else value < 0)]
+            if not bad:
+                print(f"PASS {key}: {values[0]:g}")
+            elif key in listed:
+                print(f"OPEN {key}: {bad[0]:g}, listed in {PENDING}")
+            else:
+                print(f"FAIL {key}: {bad[0]:g}, not listed in {PENDING}")
+                failed = True
     return 1 if failed else 0
 
 
