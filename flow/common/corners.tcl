@@ -33,6 +33,16 @@ foreach timing_corner {SS FF} {
   }
 }
 
+# TOOL HOOKS
+# Options that only the team's router takes come from the hook file that
+# the make include names. Without it the stages run on stock OpenROAD.
+proc tree_options {max_skew max_slew} { return {} }
+proc case_port_options {} { return {} }
+proc repair_effort {level} {}
+proc router_violations {report} { return unchecked }
+proc wiring_faults {} { return unchecked }
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
+
 # Reads a saved stage with its constraints and wire values. The tree's
 # stages read the constraints as built, with port budgets at the mean
 # clock arrival.

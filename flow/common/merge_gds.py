@@ -66,5 +66,8 @@ for index in layout.layer_indexes():
         top.shapes(target).insert(shape)
         copied += 1
 
-layout.write(f"{build}/final.gds")
+# No date in the header, so the same layout always gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(f"{build}/final.gds", save_options)
 print(f"final.gds: top cell {top.name}, {copied} pin shapes copied to drawing layers")

@@ -14,14 +14,14 @@ set CTS_MAX_SLEW 60
 set CTS_BUFFERS {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 }
-clock_tree_synthesis -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW -buf_list $CTS_BUFFERS
+clock_tree_synthesis -buf_list $CTS_BUFFERS {*}[tree_options $CTS_MAX_SKEW $CTS_MAX_SLEW]
 set_propagated_clock [all_clocks]
 
 # SCAN ENABLE
 # The enable reaches every scan flop and clock gate, so it gets a buffer
 # tree of its own.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[case_port_options]
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
@@ -34,10 +34,10 @@ estimate_parasitics -placement
 # left 17 ps short for want of area.
 set SETUP_MARGIN 10
 set HOLD_MARGIN 5
-set_effort top
+repair_effort top
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
-set_effort normal
+repair_effort normal
 detailed_placement
 check_placement -verbose
 

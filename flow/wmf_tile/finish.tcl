@@ -29,16 +29,12 @@ set report_stage final
 source flow/common/report_timing.tcl
 report_checks -path_delay min -scene FF -group_path_count 10 -digits 1 > $reports/final_hold.rpt
 report_clock_skew -digits 1 > $reports/final_skew.rpt
-detailed_route -check_only -output_drc $reports/final_drc.rpt -verbose 0
-set channel [open $reports/final_drc.rpt]
-set drc_count [regexp -all {violation type} [read $channel]]
-close $channel
 set lines [list \
   [format "hold WNS %.1f ps at FF, TNS %.1f ps" [worst_slack -min -scene FF] [total_negative_slack -min -scene FF]] \
   [format "setup WNS %.1f ps at FF" [worst_slack -max -scene FF]] \
-  "router violations $drc_count" \
+  "router violations [router_violations $reports/final_drc.rpt]" \
   "antenna violations [check_antennas]" \
-  "wiring faults [check_wiring]"]
+  "wiring faults [wiring_faults]"]
 set channel [open $reports/final_summary.txt a]
 foreach line $lines {
   puts $line
