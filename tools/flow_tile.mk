@@ -8,7 +8,8 @@ SIGNOFF ?= signoff
 
 TILE := wmf_tile
 TILE_BUILD := build/$(TILE)
-TILE_ENV := DESIGN=$(TILE) BUILD_DIR=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+TILE_ENV := DESIGN=$(TILE) BUILD_DIR=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  PNR_HOOKS=tools/pnr_hooks.tcl
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TILE).json"))["files"]))')
 TILE_COMMON := flow/$(TILE)/settings.tcl flow/common/setup.tcl constraints/$(TILE).sdc
 
@@ -83,7 +84,7 @@ $(TILE_BUILD)/5_place.odb $(TILE_BUILD)/5_place.def &: $(TILE_BUILD)/stamps/5_pl
 	@cat $(TILE_BUILD)/reports/5_place_summary.txt
 
 # CLOCK TREE
-TILE_CTS_IN := $(TILE_BUILD)/5_place.odb flow/$(TILE)/cts.tcl flow/common/corners.tcl \
+TILE_CTS_IN := $(TILE_BUILD)/5_place.odb flow/$(TILE)/cts.tcl flow/common/corners.tcl tools/pnr_hooks.tcl \
   flow/common/report_timing.tcl $(TILE_COMMON)
 
 $(TILE_BUILD)/stamps/6_cts: $(TILE_CTS_IN) FORCE
@@ -94,7 +95,7 @@ $(TILE_BUILD)/6_cts.odb: $(TILE_BUILD)/stamps/6_cts
 	@cat $(TILE_BUILD)/reports/6_cts_summary.txt
 
 # ROUTING
-TILE_ROUTE_IN := $(TILE_BUILD)/6_cts.odb flow/$(TILE)/route.tcl flow/common/corners.tcl \
+TILE_ROUTE_IN := $(TILE_BUILD)/6_cts.odb flow/$(TILE)/route.tcl flow/common/corners.tcl tools/pnr_hooks.tcl \
   flow/common/report_timing.tcl $(TILE_COMMON)
 
 $(TILE_BUILD)/stamps/7_route: $(TILE_ROUTE_IN) FORCE
@@ -107,7 +108,7 @@ $(TILE_BUILD)/7_route.odb: $(TILE_BUILD)/stamps/7_route
 # FINAL DATABASE AND GDS
 # KLayout merges the cells' GDS, and OpenROAD draws the picture from the DEF.
 TILE_FINAL := $(foreach file,final.odb final.def final.v final.spef final.gds final.png,$(TILE_BUILD)/$(file))
-TILE_FINAL_IN := $(TILE_BUILD)/7_route.odb flow/$(TILE)/finish.tcl flow/common/corners.tcl \
+TILE_FINAL_IN := $(TILE_BUILD)/7_route.odb flow/$(TILE)/finish.tcl flow/common/corners.tcl tools/pnr_hooks.tcl \
   flow/common/report_timing.tcl flow/common/merge_gds.py flow/common/picture.tcl $(TILE_COMMON)
 
 $(TILE_BUILD)/stamps/final: $(TILE_FINAL_IN) FORCE

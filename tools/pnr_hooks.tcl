@@ -1,0 +1,29 @@
+# CLOCK TREE
+# The router's tree builder spends skew on timing unless -max_skew bounds it.
+proc tree_options {max_skew max_slew} {
+  list -max_skew $max_skew -max_slew $max_slew
+}
+
+# REPAIR
+# Ports under case analysis (the scan enable) keep all their loads unless
+# repair_design is told to take them.
+proc case_port_options {} {
+  list -case_ports
+}
+
+proc repair_effort {level} {
+  set_effort $level
+}
+
+# CHECKS
+proc router_violations {report} {
+  detailed_route -check_only -output_drc $report -verbose 0
+  set channel [open $report]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+proc wiring_faults {} {
+  check_wiring
+}
