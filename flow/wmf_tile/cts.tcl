@@ -6,7 +6,7 @@ free_scan_enable
 # CLOCK TREE
 # Skew is bounded, since sign-off wants the port registers within 30 ps of
 # the mean arrival and the builder would otherwise spend skew on timing.
-# Low-Vt buffers and a 60 ps slew aim (about 45 ps at TT) keep the
+# Low-Vt buffers and a 60 ps slew aim (under 40 ps at TT) keep the
 # insertion near 210 ps at SS, where RVT buffers gave 290 ps and the 5%
 # clock derates cost 20 ps more of setup.
 set CTS_MAX_SKEW 20
