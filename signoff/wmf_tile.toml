@@ -37,3 +37,8 @@ reason = "scan chains are stitched after placement"
 
 [power]
 workload = "test=stream"
+
+[[allow]]
+what = "unread_input"
+names = ["col_last", "test_mode"]
+reason = "the tile takes a window as complete from col_slots[4], which col_last repeats for the top's own use and an assertion compares; the tile has no synchronizer for test_mode to bypass, and the port is kept so that both levels share one test interface"
