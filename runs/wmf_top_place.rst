@@ -33,13 +33,13 @@ settings, showed the causes:
      - cells (RVT / LVT / SLVT)
      - utilization
    * - regions as fences
-     - -1800 / large
-     -
-     -
+     - down to -1800 / not recorded
+     - not recorded
+     - not recorded
    * - regions guide only, legalized repair
-     - -52 / -
+     - -52 / not recorded
      - RVT and LVT only
-     -
+     - not recorded
    * - SLVT allowed, rows in the tile columns
      - +53.4 / 0
      - 17,467 (77% / 9% / 14%)
