@@ -4,8 +4,8 @@ from pathlib import Path
 from wmf_model import (CENTRE, DEFAULT_LUTS, LUT_ENTRIES, VECTOR_MAX,
                        VECTOR_MIN, FrameConfig, Luts, Pixel, capture_windows,
                        clamp, column_beats, extract_window, flow_in_words,
-                       line_width, refine_stream, refine_window,
-                       window_costs, window_weights)
+                       line_width, position_class, refine_stream,
+                       refine_window, window_costs, window_weights)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -293,6 +293,165 @@ def tile_lut():
     write_tile_case("lut", SECOND_LUTS, items)
 
 
+def scaled_weight(range_value, spatial_value):
+    return min(63, (range_value * spatial_value + 8) >> 4)
+
+
+def lut_changes_shown(window, luts):
+    # Every change of one LUT entry to another value that changes this
+    # window's result, as (table, entry, value)
+    centre = window[CENTRE]
+    range_lut, spatial_lut = luts.range_lut, luts.spatial_lut
+    weights = window_weights(window, luts)
+    distance = [[abs(a.vx - b.vx) + abs(a.vy - b.vy) for b in window] for a in window]
+    base = [sum(w * d for w, d in zip(weights, row)) for row in distance]
+    total = sum(weights)
+    reference = refine_window(window, luts).index
+
+    # Neighbours that share both entries share a weight, so they move together
+    groups = {}
+    for n, pixel in enumerate(window):
+        if not pixel.occluded:
+            key = min(abs(pixel.luma - centre.luma), 63), position_class(n)
+            members = groups.setdefault(key, [0, [0] * 25])
+            members[0] += 1
+            for k in range(25):
+                members[1][k] += distance[k][n]
+
+    shown = set()
+    for table, entry in {("range", d) for d, _ in groups} | {("spatial", c) for _, c in groups}:
+        mine = [(key, groups[key]) for key in groups if key[0 if table == "range" else 1] == entry]
+        outcome = {}
+        for value in range(64 if table == "range" else 16):
+            delta = []
+            for (d, c), (count, column) in mine:
+                if table == "range":
+                    change = scaled_weight(value, spatial_lut[c]) - scaled_weight(range_lut[d], spatial_lut[c])
+                else:
+                    change = scaled_weight(range_lut[d], value) - scaled_weight(range_lut[d], spatial_lut[c])
+                delta.append(change)
+            key = tuple(delta)
+            if key not in outcome:
+                if total + sum(change * count for change, (_, (count, _)) in zip(delta, mine)) == 0:
+                    outcome[key] = CENTRE
+                else:
+                    costs = list(base)
+                    for change, (_, (_, column)) in zip(delta, mine):
+                        if change:
+                            costs = [a + change * b for a, b in zip(costs, column)]
+                    outcome[key] = costs.index(min(costs))
+            if outcome[key] != reference and any(delta):
+                shown.add((table, entry, value))
+    return shown
+
+
+def lut_changes_possible(luts):
+    # Changes that alter some weight: class 0 is the centre alone, at d = 0
+    range_lut, spatial_lut = luts.range_lut, luts.spatial_lut
+    possible = set()
+    for d in range(64):
+        classes = range(6) if d == 0 else range(1, 6)
+        for value in range(64):
+            if any(scaled_weight(value, spatial_lut[c]) != scaled_weight(range_lut[d], spatial_lut[c])
+                   for c in classes):
+                possible.add(("range", d, value))
+    for c in range(6):
+        ranges = {range_lut[0]} if c == 0 else set(range_lut)
+        for value in range(16):
+            if any(scaled_weight(r, value) != scaled_weight(r, spatial_lut[c]) for r in ranges):
+                possible.add(("spatial", c, value))
+    return possible
+
+
+def probe_window(rng, table, entry):
+    # Small vector palette for close costs, many neighbours on the probed entry
+    centre_luma = rng.randint(0, 255)
+    others = [rng.randint(0, 70) for _ in range(rng.randint(1, 3))]
+    palette = [(rng.randint(-48, 48), rng.randint(-48, 48)) for _ in range(rng.randint(2, 5))]
+    window = []
+    for k in range(25):
+        vx, vy = rng.choice(palette)
+        vx += rng.randint(-3, 3)
+        vy += rng.randint(-3, 3)
+        if k == CENTRE:
+            window.append(Pixel(vx, vy, centre_luma, rng.random() < 0.05))
+            continue
+        if rng.random() < 0.15:
+            window.append(Pixel(vx, vy, rng.randint(0, 255), True))
+            continue
+        if table == "range" and rng.random() < 0.4:
+            d = entry if entry < 63 else rng.randint(63, 255)
+        elif table == "spatial" and position_class(k) == entry and rng.random() < 0.7:
+            d = rng.randint(0, 70)
+        else:
+            d = rng.choice(others)
+        lumas = [y for y in (centre_luma - d, centre_luma + d) if 0 <= y <= 255]
+        window.append(Pixel(vx, vy, rng.choice(lumas or [0 if centre_luma > 127 else 255])))
+    return window
+
+
+def probe_windows(rng, luts):
+    # Greedy cover: best of twelve windows per entry while that gains, then
+    # a longer search for each change still missing
+    missing = lut_changes_possible(luts)
+    windows = []
+    while True:
+        before = len(missing)
+        for target in sorted({(table, entry) for table, entry, _ in missing}):
+            best, best_shown = None, set()
+            for _ in range(12):
+                window = probe_window(rng, *target)
+                shown = lut_changes_shown(window, luts) & missing
+                if len(shown) > len(best_shown):
+                    best, best_shown = window, shown
+            if best is not None:
+                windows.append(best)
+                missing -= best_shown
+        if before - len(missing) < 8:
+            break
+    for change in sorted(missing):
+        if change not in missing:
+            continue
+        for _ in range(4000):
+            window = probe_window(rng, *change[:2])
+            shown = lut_changes_shown(window, luts) & missing
+            if change in shown:
+                windows.append(window)
+                missing -= shown
+                break
+    assert not missing, f"LUT changes no window shows: {sorted(missing)}"
+    return windows
+
+
+def check_probe(windows, luts):
+    # The model itself must see each change that the cover counted
+    shown = set()
+    for window in windows:
+        reference = refine_window(window, luts)
+        for table, entry, value in lut_changes_shown(window, luts) - shown:
+            range_lut, spatial_lut = list(luts.range_lut), list(luts.spatial_lut)
+            (range_lut if table == "range" else spatial_lut)[entry] = value
+            assert refine_window(window, Luts(range_lut, spatial_lut)) != reference
+            shown.add((table, entry, value))
+    return len(shown)
+
+
+def tile_probe():
+    # Two tables with complementary range entries, so every entry bit is
+    # seen at 0 and at 1. No range entry equals the last entry written in
+    # address order, spatial entry 5.
+    rng = random.Random(106)
+    spatial = (11, 15, 14, 13, 9, 12), (12, 14, 15, 9, 13, 11)
+    allowed = [v for v in range(64) if v not in (spatial[0][5], 63 - spatial[1][5])]
+    range_lut = [rng.choice(allowed) for _ in range(64)]
+    for name, luts in (("probe", Luts(range_lut, spatial[0])),
+                       ("probe_flip", Luts([63 - v for v in range_lut], spatial[1]))):
+        windows = probe_windows(rng, luts)
+        shown = check_probe(windows, luts)
+        write_tile_case(name, luts, [(patch(window), 2, 2) for window in windows])
+        print(f"tile/{name}: {shown} LUT changes shown, all that alter a weight")
+
+
 # TOP CASES
 def write_top_case(name, frames, stray_ends=None, seed=0):
     # frames are (line_pairs, luts, rows)
@@ -391,6 +550,7 @@ def main():
     tile_ties()
     tile_extreme()
     tile_lut()
+    tile_probe()
     top_workload()
     top_random()
     top_narrow()
