@@ -343,6 +343,15 @@ module wmf_tile_tb;
     end
   endtask
 
+  // Idle LUT inputs
+  bit cfg_noise = 1'b0;
+
+  always @(negedge clk)
+    if (cfg_noise && !cfg_valid) begin
+      cfg_addr = $urandom;
+      cfg_data = $urandom;
+    end
+
   // Writes the current case's LUT, with writes to unused addresses and
   // stray upper bits mixed in when asked.
   task automatic write_lut(input bit shuffle, input bit strays);
@@ -439,6 +448,21 @@ module wmf_tile_tb;
     write_lut(1'b1, 1'b1);
     send_windows(0, part);
     wait_results(part * 200 + 2000);
+
+    // Probe tables, each entry seen at every bit value. The LUT inputs
+    // carry random values while cfg_valid is low, so an entry that loads
+    // without a write is caught.
+    cfg_noise = 1'b1;
+    load_case("probe");
+    write_lut(1'b0, 1'b0);
+    send_windows(0, window_count);
+    wait_results(window_count * 200 + 2000);
+
+    load_case("probe_flip");
+    write_lut(1'b1, 1'b1);
+    send_windows(0, window_count);
+    wait_results(window_count * 200 + 2000);
+    cfg_noise = 1'b0;
   endtask
 
   task automatic run_reset();
