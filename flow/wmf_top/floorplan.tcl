@@ -42,7 +42,9 @@ set die_width [expr {$core_width + 2 * $CORE_INSET}]
 
 set sram_pitch [expr {ceil($sram_width / $site_width) * $site_width}]
 set odd_offset [expr {$sram_pitch + ceil($SRAM_CHANNEL / $site_width) * $site_width}]
-set pair_width [expr {$odd_offset + $sram_pitch}]
+# Neighbouring pairs stand back to back one site apart. At the 28 nm that
+# the macro width leaves, their M4 obstructions break the spacing rule.
+set pair_width [expr {$odd_offset + $sram_pitch + $site_width}]
 set band_width [expr {4 * $pair_width}]
 set tiles_width [expr {2 * $column_pitch + $tile_width}]
 set needed [expr {2 * $EDGE_MARGIN + $band_width + $BROADCAST_GAP + $tiles_width + $COLLECTOR_BAND}]
@@ -64,11 +66,23 @@ proc on_grid {value step} {
   expr {$::CORE_INSET + ceil(($value - $::CORE_INSET) / $step - 1e-6) * $step}
 }
 
+# The macros' M4 and M5 pins lie on the kit's 48 nm tracks from their own
+# origin, so each origin is moved up the placement grid to a multiple of the
+# track pitch. The router finds no access to pins off track.
+set TRACK_PITCH 0.048
+proc on_track {value step} {
+  set nm [expr {round($value * 1000)}]
+  while {$nm % round($::TRACK_PITCH * 1000)} {
+    incr nm [expr {round($step * 1000)}]
+  }
+  expr {$nm / 1000.0}
+}
+
 # LINE-BUFFER MACROS
 # Each line buffer's two parities form a pair: even mirrored on the west, odd
 # upright on the east, pin edges facing the shared channel with their flops.
 set sram_top [expr {$die_height - $EDGE_MARGIN}]
-set sram_y [expr {[on_grid [expr {$sram_top - $sram_height}] $row_height] - $row_height}]
+set sram_y [on_track [expr {[on_grid [expr {$sram_top - $sram_height}] $row_height] - $row_height}] $row_height]
 foreach inst $srams {
   set name [$inst getName]
   if {![regexp {lb(\d)_(even|odd)} $name -> buffer parity]} {
@@ -86,8 +100,8 @@ foreach inst $srams {
 # TILES
 # Tile t sits in row t / 3 and column t % 3, row 0 at the south. Odd rows are
 # mirrored so that each pair of rows turns its column pins to one channel.
-set tiles_x [on_grid [expr {$die_width - $EDGE_MARGIN - $COLLECTOR_BAND - $tiles_width}] $site_width]
-set tiles_y [on_grid $EDGE_MARGIN $row_height]
+set tiles_x [on_track [on_grid [expr {$die_width - $EDGE_MARGIN - $COLLECTOR_BAND - $tiles_width}] $site_width] $site_width]
+set tiles_y [on_track [on_grid $EDGE_MARGIN $row_height] $row_height]
 foreach inst $tiles {
   set name [$inst getName]
   if {![regexp {(\d+)\D*$} $name -> index]} {
