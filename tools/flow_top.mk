@@ -4,10 +4,12 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+KLAYOUT ?= klayout
 
 TOP := wmf_top
 TOP_BUILD := build/$(TOP)
-TOP_ENV := DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+TOP_ENV := DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  PNR_HOOKS=tools/pnr_hooks.tcl
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TOP).json"))["files"]))')
 TOP_COMMON := flow/$(TOP)/settings.tcl flow/common/setup.tcl constraints/$(TOP).sdc
 TOP_TILE_VIEWS := build/wmf_tile/views/wmf_tile.lef $(foreach corner,ss tt ff,build/wmf_tile/views/wmf_tile_$(corner).lib)
@@ -28,7 +30,7 @@ define top_logged
 	@$(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: FORCE top-synth top-place top-early
+.PHONY: FORCE top-synth top-place top-cts top-route top-final top-early
 FORCE:
 
 # SYNTHESIS
@@ -83,6 +85,45 @@ $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def &: $(TOP_BUILD)/stamps/5_place
 	$(call top_logged,$(TOP_ENV) STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl,5_place_picture)
 	@cat $(TOP_BUILD)/reports/5_place_summary.txt
 
+# CLOCK TREE
+TOP_LAYOUT_COMMON := flow/common/corners.tcl tools/pnr_hooks.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+TOP_CTS_IN := $(TOP_BUILD)/5_place.odb flow/$(TOP)/cts.tcl flow/$(TOP)/clock_report.tcl $(TOP_LAYOUT_COMMON)
+
+$(TOP_BUILD)/stamps/6_cts: $(TOP_CTS_IN) FORCE
+	$(call top_stamp,$(TOP_CTS_IN))
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/stamps/6_cts
+	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TOP)/cts.tcl,6_cts)
+	@cat $(TOP_BUILD)/reports/6_cts_summary.txt $(TOP_BUILD)/reports/6_cts_clock.txt | grep -v "^ "
+
+# ROUTING
+TOP_ROUTE_IN := $(TOP_BUILD)/6_cts.odb flow/$(TOP)/route.tcl $(TOP_LAYOUT_COMMON)
+
+$(TOP_BUILD)/stamps/7_route: $(TOP_ROUTE_IN) FORCE
+	$(call top_stamp,$(TOP_ROUTE_IN))
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/stamps/7_route
+	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TOP)/route.tcl,7_route)
+	@cat $(TOP_BUILD)/reports/7_groute_repaired_summary.txt
+
+# FINAL DATABASE AND GDS
+# KLayout merges the cells' and the tile's GDS, and OpenROAD draws the
+# picture from the DEF. The small copy is the one kept in runs/.
+TOP_FINAL := $(foreach file,final.odb final.def final.v final.spef final.gds final.png,$(TOP_BUILD)/$(file))
+TOP_FINAL_IN := $(TOP_BUILD)/7_route.odb flow/$(TOP)/finish.tcl flow/$(TOP)/clock_report.tcl \
+  flow/$(TOP)/merge_gds.py flow/common/picture.tcl build/wmf_tile/final.gds $(TOP_LAYOUT_COMMON)
+
+$(TOP_BUILD)/stamps/final: $(TOP_FINAL_IN) FORCE
+	$(call top_stamp,$(TOP_FINAL_IN))
+
+$(TOP_FINAL) &: $(TOP_BUILD)/stamps/final
+	@rm -f $(TOP_BUILD)/reports/final_summary.txt
+	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TOP)/finish.tcl,final)
+	$(call top_logged,$(TOP_ENV) $(KLAYOUT) -zz -r flow/$(TOP)/merge_gds.py,final_gds)
+	$(call top_logged,$(TOP_ENV) STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl,final_picture)
+	@convert $(TOP_BUILD)/final.png -resize 640x400 -colors 64 $(TOP_BUILD)/final_small.png
+	@cat $(TOP_BUILD)/reports/final_summary.txt
+
 # CHECKS
 top-check: $(TOP_BUILD)/5_place.def
 	@mkdir -p $(TOP_BUILD)/logs
@@ -95,3 +136,6 @@ top-early: $(TOP_BUILD)/5_place.def
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-place: $(TOP_BUILD)/5_place.def
+top-cts: $(TOP_BUILD)/6_cts.odb
+top-route: $(TOP_BUILD)/7_route.odb
+top-final: $(TOP_FINAL)
