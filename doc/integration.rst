@@ -79,3 +79,24 @@ The block has one supply pair (``VDD``, ``VSS``) at 0.63 V at the slow
 corner. It is fed at bump sites on M9. The block may drop 2.5% from the
 bumps to the tiles' pins and its own rows, and each tile a further 0.5%
 inside.
+
+The bumps stand on a regular grid of 43.2 um in both directions, four M9
+strap pitches, with the VSS grid offset by half a pitch in x and y from
+the VDD grid. Each bump lands on an M9 strap of its own net, which is
+where the drop analysis feeds the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - first site (x, y) in um
+     - pitch in x and y
+     - sites
+   * - ``VDD``
+     - 9.18, 9.18
+     - 43.2 um
+     - 13 x 8
+   * - ``VSS``
+     - 25.38, 30.78
+     - 43.2 um
+     - 13 x 8
