@@ -60,14 +60,29 @@ set_propagated_clock [all_clocks]
 # SRAM CLOCK PINS
 # Each SRAM joins the leaf of the register tree nearest its clock pin, so it
 # is clocked with the flops that capture its read data. A leaf is a tree
-# buffer that drives register clock pins.
+# buffer that drives register clock pins and has no clock gate above it,
+# since the SRAMs run on the free clock.
+proc free_clock_buffer {inst} {
+  global CTS_BUFFERS
+  while {[[$inst getMaster] getName] in $CTS_BUFFERS} {
+    set net [[$inst findITerm A] getNet]
+    if {[$net getName] eq "clk"} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set inst $driver
+  }
+  return 0
+}
 set leaves {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $CTS_BUFFERS} continue
   set net [[$inst findITerm Y] getNet]
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend leaves $inst
+      if {[free_clock_buffer $inst]} { lappend leaves $inst }
       break
     }
   }
