@@ -542,6 +542,39 @@ def top_defaults():
     write_top_case("defaults", [frame(rng, 8, 4)], seed=307)
 
 
+
+def top_boundary():
+    # Two sets that differ in width and in the first and last LUT entries
+    # of the copy. The middle frame reads as 8 x 4 in the narrow set and as
+    # 16 x 2 in the wide one, so it is valid whichever set it gets.
+    rng = random.Random(208)
+    range_lut = list(DEFAULT_LUTS.range_lut)
+    spatial_lut = list(DEFAULT_LUTS.spatial_lut)
+    range_lut[0], spatial_lut[5] = 22, 13
+    wide_luts = Luts(range_lut, spatial_lut)
+
+    head_narrow = textured_rows(rng, 8, 2)
+    middle = [pixel for row in textured_rows(rng, 16, 2) for pixel in row]
+    head_wide = textured_rows(rng, 16, 2)
+    as_narrow = [middle[8 * y:8 * y + 8] for y in range(4)]
+    as_wide = [middle[16 * y:16 * y + 16] for y in range(2)]
+    frames = [(4, DEFAULT_LUTS, head_narrow), (4, DEFAULT_LUTS, as_narrow),
+              (8, wide_luts, as_wide), (8, wide_luts, head_wide)]
+    write_top_case("boundary", frames, seed=308)
+
+    # Every part of the change must show in every frame that it reaches
+    def words(rows, pairs, luts):
+        return refine_stream(flow_in_words(rows), [FrameConfig(pairs, luts)]).words
+
+    only_range = Luts(range_lut, DEFAULT_LUTS.spatial_lut)
+    only_spatial = Luts(DEFAULT_LUTS.range_lut, spatial_lut)
+    for rows, pairs in ((head_narrow, 4), (as_narrow, 4), (as_wide, 8), (head_wide, 8)):
+        outcomes = [words(rows, pairs, luts) for luts in (DEFAULT_LUTS, only_range, only_spatial, wide_luts)]
+        assert all(a != b for i, a in enumerate(outcomes) for b in outcomes[i + 1:])
+    changed = sum(a != b for a, b in zip(words(as_narrow, 4, DEFAULT_LUTS), words(as_wide, 8, wide_luts)))
+    print(f"top/boundary: {changed} of 32 results of the middle frame differ between the sets")
+
+
 def main():
     for level in ("tile", "top"):
         (CASES / level).mkdir(parents=True, exist_ok=True)
@@ -558,6 +591,7 @@ def main():
     top_reload()
     top_eofmid()
     top_defaults()
+    top_boundary()
 
 
 if __name__ == "__main__":
