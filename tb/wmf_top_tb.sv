@@ -196,6 +196,8 @@ module wmf_top_tb;
   bit          ring_live = 1'b0;
   int          ring_crossing = 0;        // ring cycles from a command's last bit to its reply
   int          ring_reply_limit = 64;
+  longint      ring_sent_cycle = 0;      // core cycle after a command's last bit
+  longint      ring_reply_cycle = 0;     // core cycle of a reply's start bit
 
   task automatic ring_send(input bit write, input logic [7:0] address, input logic [15:0] data);
     logic [25:0] bits;
@@ -210,6 +212,7 @@ module wmf_top_tb;
     end
     @(negedge ring_clk);
     ring_in = 1'b0;
+    ring_sent_cycle = cycle;
   endtask
 
   task automatic ring_receive(output logic [15:0] data, output bit replied);
@@ -224,6 +227,7 @@ module wmf_top_tb;
     end while (ring_out !== 1'b1 && waited < ring_reply_limit);
     if (ring_out === 1'b1) begin
       ring_crossing = waited;
+      ring_reply_cycle = cycle;
       for (int i = 15; i >= 0; i--) begin
         @(posedge ring_clk);
         data[i] = ring_out;
@@ -273,16 +277,37 @@ module wmf_top_tb;
   endtask
 
   // CONFIGURATION
+  // Every other write of a width at either end of the range, the first
+  // included, goes out as a value that the register clamps to it.
+  int          width_writes = 0;
+  logic [15:0] above_range [4] = '{16'd1921, 16'd2047, 16'h0C00, 16'hFFFF};
+
+  task automatic write_set(input int frame);
+    int          address;
+    logic [15:0] value;
+    for (int i = 0; i < 71; i++) begin
+      address = i == 0 ? LINE_WIDTH : i <= 64 ? RANGE_LUT + i - 1 : SPATIAL + i - 65;
+      value = frame_value(frame, address);
+      if (record[address] != value) begin
+        if (address == LINE_WIDTH && (value == 4 || value == 1920)) begin
+          width_writes++;
+          if (width_writes % 2 == 1)
+            value = value == 4 ? 16'(width_writes / 2 % 4) : above_range[width_writes / 2 % 4];
+        end
+        ring_write(8'(address), value);
+      end
+    end
+  endtask
+
   // Writes the registers that differ from the frame's set and commits when
   // the working set differs.
   task automatic configure(input int frame);
     bit commit;
     int address;
+    write_set(frame);
     commit = 1'b0;
     for (int i = 0; i < 71; i++) begin
       address = i == 0 ? LINE_WIDTH : i <= 64 ? RANGE_LUT + i - 1 : SPATIAL + i - 65;
-      if (record[address] != frame_value(frame, address))
-        ring_write(8'(address), frame_value(frame, address));
       if (working[address] != frame_value(frame, address))
         commit = 1'b1;
     end
@@ -295,6 +320,8 @@ module wmf_top_tb;
 
   // FLOW-IN DRIVER
   logic [31:0] in_expect = '0;           // result owed for the beat on the pins
+  logic [31:0] in_other = '0;            // the same under the other set
+  int          other_frame = -1;         // frame that gives in_other, when either set may apply
   int          in_frame = -1;            // -1 for beats no case describes
   bit          in_first = 1'b0;
   bit          in_last = 1'b0;
@@ -313,6 +340,7 @@ module wmf_top_tb;
     flow_in_valid = 1'b1;
     flow_in_data = in_beats[index];
     in_expect = out_beats[index];
+    in_other = other_frame < 0 ? in_expect : out_beats[frame_first[other_frame] + index - frame_first[frame]];
     in_frame = frame;
     in_first = first;
     in_last = last;
@@ -351,9 +379,12 @@ module wmf_top_tb;
   int stall_left = 0;
   int eof_hold = 0;                      // cycles the last result of a frame waits
   bit sink_hold = 1'b0;
+  bit eof_gate = 1'b0;                   // a frame's last result waits until this falls
 
   always @(negedge clk) begin
     if (sink_hold || !core_live)
+      refined_out_ready = 1'b0;
+    else if (eof_gate && refined_out_valid === 1'b1 && refined_out_data[26])
       refined_out_ready = 1'b0;
     else if (stall_left > 0) begin
       stall_left--;
@@ -371,6 +402,9 @@ module wmf_top_tb;
 
   // MONITOR
   logic [31:0] expected [$];
+  logic [31:0] alternative [$];
+  int     either_old = 0;                // results that tell the two sets apart
+  int     either_new = 0;
   int     low_edges = 0;
   int     high_edges = 0;
   bit     core_live = 1'b0;
@@ -401,6 +435,7 @@ module wmf_top_tb;
 
   task automatic forget_frames();
     expected.delete();
+    alternative.delete();
     frames_in_done = 0;
     frames_out_done = 0;
     pixels_in = 0;
@@ -469,6 +504,7 @@ module wmf_top_tb;
         first_in_cycle = cycle;
       if (in_frame >= 0) begin
         expected.push_back(in_expect);
+        alternative.push_back(in_other);
         if (in_first) begin
           if (frames_in_done != frames_out_done)
             fail("a frame's first pixel was taken before the previous frame's last result left");
@@ -485,15 +521,27 @@ module wmf_top_tb;
     // Refined-out transfers
     if (refined_out_valid === 1'b1 && refined_out_ready && !core_quiet) begin
       logic [31:0] want;
+      logic [31:0] other;
       last_output_cycle = cycle;
       pixels_out++;
       if (expected.size() == 0)
         fail($sformatf("unexpected result %h", refined_out_data));
       else begin
         want = expected.pop_front();
-        if (refined_out_data !== want)
-          fail($sformatf("%s result %0d: got %h, want %h", case_name, results_checked,
-                         refined_out_data, want));
+        other = alternative.pop_front();
+        if (want == other) begin
+          if (refined_out_data !== want)
+            fail($sformatf("%s result %0d: got %h, want %h", case_name, results_checked,
+                           refined_out_data, want));
+        end else if (refined_out_data !== want && refined_out_data !== other)
+          fail($sformatf("%s result %0d: got %h, want %h under the old set or %h under the new",
+                         case_name, results_checked, refined_out_data, want, other));
+        else begin
+          if (refined_out_data === want)
+            either_old++;
+          else
+            either_new++;
+        end
       end
       results_checked++;
       if (refined_out_data[24]) begin
@@ -566,6 +614,7 @@ module wmf_top_tb;
       if (cycle - last_output_cycle > limit && cycle - start > limit) begin
         fail($sformatf("%s: %0d results missing", case_name, expected.size()));
         expected.delete();
+        alternative.delete();
         break;
       end
     end
@@ -921,6 +970,107 @@ module wmf_top_tb;
     ring_expect(STATUS, 16'h0000, "STATUS after the reload");
   endtask
 
+  // COMMIT AT A FRAME BOUNDARY
+  // The head frame's last result waits on refined-out while the middle
+  // frame's first pixel is offered. The commit of the other set (width and
+  // LUTs) is received at a sweep of cycles around the release of that
+  // result. The middle frame reads as a whole frame in either set and must
+  // come out in one of them, the new one once the commit has replied
+  // before its first pixel is taken, and the old one when that pixel is
+  // taken before the commit's last bit.
+  task automatic run_boundary();
+    longint start;
+    longint closed;
+    longint sent;
+    longint released;
+    int     lag;
+    int     head;
+    int     middle;
+    bit     wide;
+    bit     new_set;
+    bit     sets_seen [2] = '{1'b0, 1'b0};
+
+    load_case("boundary");
+    configure(0);
+    wait_outputs(4000);
+    core_cycles(150);
+
+    // Cycles from a commit's last bit to flow-in closing for its copy. The
+    // sweep is placed by this measure alone, and the checks below hold
+    // wherever it lands.
+    write_set(3);
+    closed = -1;
+    fork
+      ring_write(CONTROL, 16'h0001);
+      begin
+        start = cycle;
+        while (!(ring_sent_cycle > start))
+          @(posedge clk);
+        repeat (300) begin
+          if (closed < 0 && flow_in_ready === 1'b0)
+            closed = cycle;
+          @(posedge clk);
+        end
+      end
+    join
+    for (int a = 0; a < 256; a++)
+      working[a] = record[a];
+    lag = closed < 0 ? 40 : int'(closed - ring_sent_cycle);
+
+    for (int step = 0; step < 12; step++) begin
+      wide = working[LINE_WIDTH] == frame_value(3, LINE_WIDTH);
+      head = wide ? 3 : 0;
+      middle = wide ? 2 : 1;
+      write_set(wide ? 0 : 3);
+      either_old = 0;
+      either_new = 0;
+      eof_gate = 1'b1;
+      start = cycle;
+      fork
+        begin
+          send_frame(head);
+          other_frame = wide ? 1 : 2;
+          send_frame(middle);
+          other_frame = -1;
+          drive_idle();
+        end
+        begin
+          while (!(refined_out_valid === 1'b1 && refined_out_data[26]))
+            @(posedge clk);
+          ring_write(CONTROL, 16'h0001);
+        end
+        begin
+          while (!(ring_sent_cycle > start))
+            @(posedge clk);
+          sent = ring_sent_cycle;
+          repeat (lag - 10 + step) @(posedge clk);
+          released = cycle;
+          eof_gate = 1'b0;
+        end
+      join
+      wait_outputs(4000);
+      for (int a = 0; a < 256; a++)
+        working[a] = record[a];
+
+      new_set = either_new > 0;
+      $display("boundary step %0d: from the head frame's last result, commit's last bit at %0d, reply at %0d, first pixel at %0d: %s set",
+               step, sent - released - 1, ring_reply_cycle - released - 1, start_cycle[$] - released - 1,
+               new_set ? "new" : "old");
+      if (either_old > 0 && either_new > 0)
+        fail($sformatf("boundary step %0d: %0d results in the old set and %0d in the new", step,
+                       either_old, either_new));
+      else if (either_old == 0 && either_new == 0)
+        fail($sformatf("boundary step %0d: no result tells the sets apart", step));
+      else if (new_set && start_cycle[$] < sent)
+        fail($sformatf("boundary step %0d: new set in a frame started before the commit arrived", step));
+      else if (!new_set && ring_reply_cycle < start_cycle[$])
+        fail($sformatf("boundary step %0d: old set in a frame started after the commit replied", step));
+      sets_seen[new_set] = 1'b1;
+    end
+    if (!sets_seen[0] || !sets_seen[1])
+      fail("the commit sweep did not cross the frame boundary");
+  endtask
+
   // CORE RESET
   task automatic pulse_core_reset();
     rst_n = 1'b0;
@@ -1249,6 +1399,9 @@ module wmf_top_tb;
         append_case("width14");
         append_case("defaults");
         stream_frames(0, frame_count);
+        stall_percent = 0;
+        eof_hold = 0;
+        run_boundary();
       end
       "reload":       run_reload();
       "eofmid":       run_eofmid();
