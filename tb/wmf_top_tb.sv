@@ -429,6 +429,14 @@ module wmf_top_tb;
   longint first_in_cycle = -1;
   int     results_checked = 0;
 
+  // Counts after each of the last 512 edges, for a snapshot taken while
+  // they move
+  longint history [512][4];
+
+  // Cycles from each core reset release to flow-in opening
+  longint release_cycle = -1;
+  int     opened [$];
+
   logic        last_out_valid = 1'b0;
   logic        last_out_ready = 1'b0;
   logic [31:0] last_out_data = '0;
@@ -458,6 +466,14 @@ module wmf_top_tb;
     end else if (high_edges < 1000)
       high_edges++;
     core_quiet = low_edges >= 4 && high_edges <= 3;
+    if (rst_n !== 1'b1)
+      release_cycle = -1;
+    else if (high_edges == 1)
+      release_cycle = cycle;
+    if (release_cycle >= 0 && flow_in_ready === 1'b1) begin
+      opened.push_back(int'(cycle - release_cycle));
+      release_cycle = -1;
+    end
     if (rst_n !== 1'b1 && low_edges == 4) begin
       forget_frames();
       core_live = 1'b1;
@@ -483,6 +499,8 @@ module wmf_top_tb;
     // Nothing is judged before reset has acted
     if (core_live)
       watch_ports();
+
+    history[cycle % 512] = '{pixels_in, pixels_out, frames_out, stall_cycles};
   end
 
   task automatic watch_ports();
@@ -725,6 +743,70 @@ module wmf_top_tb;
   endtask
 
   // WORKLOAD
+  // Range entries that the ring run does not read
+  int workload_probe [$];
+
+  initial
+    for (int d = 0; d < 64; d++)
+      if (!(d inside {0, 1, 2, 4, 8, 16, 21, 32, 42, 63}))
+        workload_probe.push_back(d);
+
+  // A snapshot while every count moves must match the bench's counts
+  // after a single edge between the command's last bit and its reply. The
+  // counters may lag the ports by a few cycles, so each is matched on its
+  // own and their edges must lie within four cycles.
+  task automatic check_moving_counters(input string when);
+    logic [15:0] value [8];
+    longint      seen [512][4];
+    longint      sent;
+    longint      replied;
+    longint      first [4];
+    longint      last [4];
+    longint      latest_first;
+    longint      earliest_last;
+    longint      count;
+    string       names [4] = '{"PIXELS_IN", "PIXELS_OUT", "FRAMES", "STALLS"};
+
+    ring_write(CONTROL, 16'h0002);
+    sent = ring_sent_cycle;
+    replied = ring_reply_cycle;
+    if (replied - sent + 8 > 500) begin
+      fail($sformatf("%s: snapshot took %0d cycles to reply", when, replied - sent));
+      return;
+    end
+    seen = history;
+    for (int r = 0; r < 8; r++)
+      ring_read(PIXELS_IN + 8'(r), value[r]);
+
+    latest_first = 0;
+    earliest_last = replied + 8;
+    for (int k = 0; k < 4; k++) begin
+      first[k] = -1;
+      last[k] = -1;
+      for (longint c = sent - 4; c <= replied + 4; c++)
+        if (seen[c % 512][k] == {value[2 * k + 1], value[2 * k]}) begin
+          if (first[k] < 0)
+            first[k] = c;
+          last[k] = c;
+        end
+      count = seen[replied % 512][k];
+      if (first[k] < 0)
+        fail($sformatf("%s: %s snapshot %0d, the bench counted %0d to %0d", when, names[k],
+                       {value[2 * k + 1], value[2 * k]}, seen[(sent - 4) % 512][k], count));
+      if (first[k] > latest_first)
+        latest_first = first[k];
+      if (last[k] < earliest_last)
+        earliest_last = last[k];
+    end
+    if (latest_first - earliest_last > 4)
+      fail($sformatf("%s: the snapshot's counts match edges %0d cycles apart", when,
+                     latest_first - earliest_last));
+    if ({value[7], value[6]} == 0)
+      fail($sformatf("%s: STALLS is 0 with the source held off", when));
+    $display("%s: snapshot of %0d pixels in, %0d out, %0d frames, %0d stalls", when,
+             {value[1], value[0]}, {value[3], value[2]}, {value[5], value[4]}, {value[7], value[6]});
+  endtask
+
   task automatic run_workload();
     real    line_time [2];
     real    overhead [2];
@@ -737,7 +819,19 @@ module wmf_top_tb;
     int     slot;
 
     load_case("workload");
-    stream_frames(0, frame_count);
+    fork
+      stream_frames(0, frame_count);
+      begin
+        while (!(config_ready >= frame_count - 1))
+          @(posedge clk);
+        foreach (workload_probe[i])
+          ring_expect(RANGE_LUT + 8'(workload_probe[i]), record[RANGE_LUT + workload_probe[i]],
+                      "range entry during the workload");
+        while (!(frames_started >= frame_count))
+          @(posedge clk);
+        check_moving_counters("during the last workload frame");
+      end
+    join
 
     if (eof_cycle.size() != frame_count || start_cycle.size() != frame_count) begin
       fail("workload frames were not all seen");
@@ -854,6 +948,8 @@ module wmf_top_tb;
     ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH written 2047");
     ring_write(LINE_WIDTH, 16'h0803);
     ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH written 0x0803");
+    ring_write(LINE_WIDTH, 16'h0C00);
+    ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH written 0x0C00");
     ring_write(LINE_WIDTH, 16'hFFFF);
     ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH written 0xFFFF");
 
@@ -1084,7 +1180,9 @@ module wmf_top_tb;
     logic [15:0] value;
     longint      base;
     string       outcomes;
+    longint      start;
     outcomes = "";
+    opened.delete();
 
     // Bursts at the reset width. Valid stays high through every reset, so
     // the first cycle after the release offers a pixel.
@@ -1212,6 +1310,82 @@ module wmf_top_tb;
       wait_core_out_of_reset();
     end
     $display("read executed before or after a core reset at 16 to 136 cycles after its last bit:%s", outcomes);
+
+    // Resets that cut the reset's own commit short
+    for (int k = 0; k <= 84; k += 6) begin
+      pulse_core_reset();
+      repeat (k) @(posedge clk);
+      #(period_ns * 0.3);
+    end
+    pulse_core_reset();
+    wait_core_out_of_reset();
+    core_cycles(150);
+
+    // Whatever a reset interrupts, it leaves the same state behind
+    foreach (opened[i])
+      if (opened[i] != opened[0]) begin
+        fail($sformatf("flow-in opened %0d cycles after reset release %0d, %0d after the first",
+                       opened[i], i, opened[0]));
+        break;
+      end
+    $display("flow-in opened %0d cycles after each of %0d core reset releases", opened[0], opened.size());
+
+    // A read held by the reset finds the reset's commit pending or applying
+    rst_n = 1'b0;
+    start = cycle;
+    fork
+      ring_read(STATUS, value);
+      begin
+        while (!(ring_sent_cycle > start))
+          @(posedge clk);
+        repeat (40) @(posedge clk);
+        #(period_ns * 0.4);
+        rst_n = 1'b1;
+        registers_to_reset();
+      end
+    join
+    if (value !== 16'h0001)
+      fail($sformatf("STATUS read right after a core reset is %h, want 0001", value));
+
+    // A commit held by the reset, with the registers at their reset values
+    load_case("defaults");
+    rst_n = 1'b0;
+    start = cycle;
+    fork
+      ring_write(CONTROL, 16'h0001);
+      begin
+        while (!(ring_sent_cycle > start))
+          @(posedge clk);
+        repeat (40) @(posedge clk);
+        #(period_ns * 0.4);
+        rst_n = 1'b1;
+        registers_to_reset();
+      end
+    join
+    stream_frames(0, 1);
+
+    // The first frame after a reset in a set other than the reset values,
+    // written and committed from the moment the reset ends
+    load_case("boundary");
+    rst_n = 1'b0;
+    registers_to_reset();
+    start = cycle;
+    fork
+      begin
+        write_set(3);
+        ring_write(CONTROL, 16'h0001);
+        for (int a = 0; a < 256; a++)
+          working[a] = record[a];
+      end
+      begin
+        while (!(ring_sent_cycle > start))
+          @(posedge clk);
+        repeat (40) @(posedge clk);
+        #(period_ns * 0.4);
+        rst_n = 1'b1;
+      end
+    join
+    stream_frames(3, 1);
 
     run_case("defaults");
   endtask
