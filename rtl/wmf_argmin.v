@@ -119,8 +119,17 @@ module wmf_argmin #(
       final_valid <= 1'b0;
   end
 
+  // The checks hold only once the reset has acted, so they wait for it.
+  // The flag drives nothing in the netlist.
+  reg checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n && comparing && index == 5'd0)
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && reset_n && comparing && index == 5'd0)
       assert (!final_valid || final_taken)
         else $error("result of the previous pixel overwritten");
   end

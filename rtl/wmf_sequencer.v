@@ -90,8 +90,17 @@ module wmf_sequencer #(
   assign capture = stage_last_column[7];
   assign first_round = stage_first_round[7];
 
+  // The checks hold only once the reset has acted, so they wait for it.
+  // The flag drives nothing in the netlist.
+  reg checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n)
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && reset_n)
       assert (!(result_sent && outstanding == 2'd0))
         else $error("result sent with no pixel outstanding");
   end

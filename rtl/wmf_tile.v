@@ -256,9 +256,18 @@ module wmf_tile #(
   assign res_valid = result_valid;
   assign res_data = result_data;
 
+  // The checks hold only once the reset has acted, so they wait for it.
+  // The flag drives nothing in the netlist.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
   // PROTOCOL CHECKS
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert (!(ack && token))
         else $error("result acknowledged while the token is held");
       assert (!(config_valid && (costing || window_ready || weigh_valid)))

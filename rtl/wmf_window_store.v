@@ -201,9 +201,18 @@ module wmf_window_store #(
     end
   endgenerate
 
+  // The checks hold only once the reset has acted, so they wait for it.
+  // The flag drives nothing in the netlist.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
   // BEAT CHECKS
   always @(posedge clk) begin
-    if (reset_n && beat_valid && beat_slots != 5'd0) begin
+    if (checks_armed && reset_n && beat_valid && beat_slots != 5'd0) begin
       assert ((beat_slots & (~beat_slots + 5'd1)) == captured + 5'd1)
         else $error("beat slots out of order or window opened without the credit");
       assert (((beat_slots + (beat_slots & (~beat_slots + 5'd1))) & beat_slots) == 5'd0)
