@@ -158,7 +158,10 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     }
     foreach inst $removable { odb::dbInst_destroy $inst }
   } else {
+    # The net keeps the port's name after the port moves, which would give
+    # the port two drivers in a written netlist.
     set head $tail_net
+    $head rename "scan_head_$chain"
   }
 
   set previous ""
