@@ -81,8 +81,8 @@ bumps to the tiles' pins and its own rows, and each tile a further 0.5%
 inside.
 
 The bumps stand on a regular grid of 43.2 um in both directions, four M9
-strap pitches, with the VSS grid offset by half a pitch in x and y from
-the VDD grid. Each bump lands on an M9 strap of its own net, which is
+strap pitches. The VSS grid is offset from the VDD grid by 16.2 um in x,
+onto the nearest VSS strap, and by half a pitch (21.6 um) in y. Each bump lands on an M9 strap of its own net, which is
 where the drop analysis feeds the grid.
 
 .. list-table::
