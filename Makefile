@@ -44,6 +44,7 @@ flow:
 	$(MAKE) tile-final
 	$(MAKE) tile-views
 	$(MAKE) top-place
+	$(MAKE) top-final
 
 # SIGN-OFF, CONSTRAINTS BEFORE ROUTING
 early-signoff:
@@ -54,7 +55,7 @@ early-signoff:
 floorplan-check: tile-check top-check
 
 SLACK_REPORTS ?= build/wmf_tile/reports/5_place_summary.txt build/wmf_tile/reports/final_summary.txt \
-                 build/wmf_top/reports/5_place_summary.txt
+                 build/wmf_top/reports/5_place_summary.txt build/wmf_top/reports/final_summary.txt
 
 slack-check:
 	python3 flow/check_slack.py $(SLACK_REPORTS)
