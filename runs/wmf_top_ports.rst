@@ -49,7 +49,7 @@ at global route to keep 20 ps of setup margin, in a scratch build.
      - port flop lead (flow-in, refined-out)
      - setup WNS / TNS at SS (ps)
      - hold WNS at FF (ps)
-   * - routed top, commit 6953135 and again at b219ab3
+   * - routed top, commit 6953135 and again at e8fc87c
      - 30 ps, 10 ps
      - -41.2 / -419
      - +3.1
