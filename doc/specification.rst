@@ -305,10 +305,13 @@ across both levels sees registers on both sides of a boundary clocked
 together.
 
 The flow-in and refined-out port flops are the exception. Their budgets
-count from the clock's arrival at those flops, and the flow-in source
-has no pipeline stage of its own, so these flops get an early branch of
-the tree with a bounded insertion delay. The integration notes give the
-arrival at the port flops for each corner, which the source must match.
+count from the mean clock arrival at the top's registers, and the
+minimum input delay is 0, so hold at the fast corner needs margin at
+these flops. They are built as an early branch, 30 ps ahead for flow-in
+and 10 ps for refined-out, which stays inside the 5% of the period that
+port registers may lie from the mean. The integration notes give the
+arrival at the port flops for each corner, which the flow-in source must
+match, since it has no pipeline stage of its own.
 
 Power
 -----
