@@ -38,8 +38,26 @@ Clocks
 The flow-in and refined-out budgets count from the clock's arrival at the
 port flops, which sit on an early branch of the block's tree. The source
 of flow-in has no pipeline stage of its own, so it must be clocked with
-the same arrival. The arrival for each corner is given here once the
-clock tree is built.
+the same arrival. The arrivals below come from the routed top of commit
+e8fc87c, with the flow's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock arrival at ``clk``'s sinks
+     - SS (ps)
+     - FF (ps)
+   * - mean of the top's registers, to which the budgets count
+     - 483.6
+     - 311.1
+   * - flow-in and refined-out port flops
+     - 451.9 to 495.5
+     - 290.9 to 317.1
+   * - tiles' inner registers
+     - 509 to 519
+     - 314 to 322
+
+The typical corner has not been extracted yet.
 
 Resets
 ------
