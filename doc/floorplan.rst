@@ -59,6 +59,12 @@ The width needed is 5 + 222.91 (macro row) + 20 (least broadcast gap) +
 widens the gap between the macro row and the tiles to 62.6 um, where the
 window control and the first broadcast stage sit.
 
+The router needs the macros' pins on its 48 nm tracks, so every macro
+origin is moved up from the placement grid to the next multiple of the
+track pitch, and neighbouring SRAM pairs stand one site further apart
+than back to back, to keep their obstructions at the M4 spacing. The
+table gives the placed positions of the routed top.
+
 .. list-table::
    :header-rows: 1
 
@@ -69,11 +75,11 @@ window control and the first broadcast stage sit.
      - 0 to 564.192
      - 0 to 352.620
    * - macro row
-     - 5.022 to 227.934
-     - 180.900 to 347.500
+     - 5.022 to 228.068
+     - 181.440 to 348.040
    * - tiles
-     - 290.520 to 544.212
-     - 5.130 to 347.490
+     - 290.736 to 544.428
+     - 6.480 to 348.840
    * - collector band
      - 544.212 to 563.112
      - 1.080 to 351.540
@@ -87,7 +93,7 @@ West band
   the two face a shared 15.04 um pin channel. This keeps the address, data
   and capture flops of both macros beside their pins, and puts the parity
   multiplexer of each line buffer in its channel, so 132 bits rather than
-  264 leave the row. Neighbouring pairs stand back to back.
+  264 leave the row. Neighbouring pairs stand back to back, one site apart.
 - Macro x positions step by whole sites (20.358 um a macro, 15.012 um a
   channel), so every macro is on the placement and manufacturing grids.
 - Line-buffer control and window assembly sit south of the macro row, the
