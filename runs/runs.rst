@@ -46,7 +46,7 @@ Each level's own record in this folder gives the paths and the causes.
      - 4,143
      - ``wmf_tile_signoff.txt``
    * - top
-     - 864cd80
+     - scripts before 864cd80, not committed
      - placement, regions as fences
      - down to -1,800 / not recorded
      - not timed
