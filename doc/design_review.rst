@@ -7,7 +7,8 @@ second round of cases came later from a reading of the plan alone. Each
 finding below is a failing case against the plan as it then stood, with
 the fix that the specification now carries and the test or run that
 covers it. The status column says whether that test or run exists and
-passes at the commit named in the README's results table.
+what it gave at the RTL freeze (commit ``b219ab3``) and the layouts
+recorded under ``runs/``.
 
 Findings of the first review
 ----------------------------
@@ -32,7 +33,7 @@ Findings of the first review
      - Top bench runs ``narrow`` (width 8, back-to-back input across
        line ends and into the flush) and ``width14``; the assertion in
        ``wmf_sram_2048x39``.
-     - see README
+     - covered, both runs pass and the assertion never fires
    * - R2
      - A configuration write held per frame lets one write land at each
        frame boundary, so a LUT reload takes 70 frames and ring reads
@@ -42,7 +43,7 @@ Findings of the first review
        applies the whole set at the next frame boundary.
      - Top bench run ``reload`` (old set for the current frame, new set
        in full for the next, ring reads during a frame).
-     - see README
+     - covered, passes
    * - R3
      - A steady-state rate on 1,920-pixel lines never sees fill, flush,
        a width change or 3,840-pixel lines, so turnaround loss above the
@@ -52,7 +53,7 @@ Findings of the first review
        change and measures line time and per-frame overhead per width.
      - Top bench run ``workload``, ``FIGURE mpx_per_s`` against the goal
        of 691.2.
-     - see README
+     - covered, 719.2 Mpx/s
    * - R4
      - A flow-in beat taken at the edge where an asynchronously asserted
        reset clears the skid buffer is lost although the source counts
@@ -63,7 +64,7 @@ Findings of the first review
      - Top bench run ``reset_core`` (reset in every cycle of a flow-in
        burst and of a refined-out stall, at the minimum length, and an
        access in the first cycle after).
-     - see README
+     - covered, passes
    * - R5
      - Bringing the tiles' 72 chains out beside the top's own four gives
        76 chains at the top.
@@ -71,8 +72,8 @@ Findings of the first review
      - Top chain ``k`` runs through the six chains of tiles ``3k`` to
        ``3k + 2`` and a quarter of the top's flops.
      - The floorplan check's chain count at both levels; the scan shift
-       simulation through every chain (not yet written).
-     - partly
+       simulation through every chain.
+     - covered: 6 and 4 chains counted, every chain flushed in simulation
    * - R6
      - A ring frame that starts right after the ring reset releases
        loses its first bits in the reset synchronizer.
@@ -82,7 +83,7 @@ Findings of the first review
      - Top bench run ``reset_ring`` (a command in the first cycle after
        the release, and the ring reset in each cycle of a command
        crossing).
-     - see README
+     - covered, passes
    * - R7
      - Four 70 um tile rows and three 12 um channels need 316 um against
        312 um, and results had no route east over the tiles, where only
@@ -91,9 +92,9 @@ Findings of the first review
      - The outline is derived from the real tile. Results run east along
        the horizontal channels on M4 and M6, with tracks counted per
        channel.
-     - The top's floorplan and placement, the floorplan check;
-       global route without overflow (not yet run).
-     - partly
+     - The top's floorplan and routing, the floorplan check, the channel
+       track counts of the floorplan note.
+     - covered: the top routes with no overflow
    * - R8
      - Signing off the tile through the top's bench simulates twelve
        gate-level tiles, about 290,000 cells, past what the sign-off
@@ -101,8 +102,8 @@ Findings of the first review
      - high
      - The tile has its own self-checking bench on its ports, from the
        same reference model.
-     - Tile bench; a whole sign-off run of ``wmf_tile`` (not yet run).
-     - partly
+     - Tile bench; a whole sign-off run of ``wmf_tile``.
+     - covered: the tile signs off with its own bench
    * - R9
      - If every column needed a credit in each tile that takes it, the
        second column of each window would wait for a credit that only
@@ -112,22 +113,15 @@ Findings of the first review
        returns within 16 cycles of issue.
      - Tile bench assertion on the credit bound; the workload's measured
        rate.
-     - see README
+     - covered: the assertion holds, 719.2 Mpx/s
    * - R10
      - The product and column-sum stages need about 700 ps in RVT at SS
        against about 616 ps available.
      - medium
      - Both get a second pipeline stage in the RTL.
-     - Placed timing of the tile at SS; the Vt mix after recovery (not
-       yet run).
-     - partly
-
-Cases of the second review
---------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 30 8 25 20 12
+     - Routed timing of the tile at SS in its sign-off run; the Vt
+       check.
+     - covered: the tile closes at +15.3 ps with 66% RVT
 
    * - id
      - failing case
@@ -144,9 +138,9 @@ Cases of the second review
        frame's last result has left, so a frame boundary is a state of
        the top and no frame can be in progress across it. A commit is
        applied only in that state.
-     - Top bench run ``reload``, with commits around the boundary under
-       back-pressure.
-     - see README
+     - Top bench run ``backpressure``, which sweeps a commit across a
+       frame boundary whose last result waits on refined-out.
+     - covered, passes
    * - S2
      - The top's static drop analysis counts 4 mW for each SRAM but
        nothing for the twelve tiles, whose current flows through the
@@ -166,6 +160,6 @@ Cases of the second review
      - The flow-in and refined-out port flops get their own early branch
        of the top's clock tree with a bounded insertion delay, and the
        integration notes publish the arrival at those flops per corner.
-     - The clock tree stage's report of port-flop insertion and the
-       sign-off port budgets (not yet run).
-     - not built
+     - The clock tree stage's report of port-flop arrival, the arrival
+       table of the integration notes, and the sign-off port budgets.
+     - built, but the port paths miss setup by 41 ps (pending)
