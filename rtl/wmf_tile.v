@@ -256,12 +256,19 @@ module wmf_tile #(
   assign res_valid = result_valid;
   assign res_data = result_data;
 
-  // The checks hold only once the reset has acted, so they wait for it.
-  // The flag drives nothing in the netlist.
-  reg checks_armed = 1'b0;
+  // The checks hold only after a whole reset of both levels. From a random
+  // start the reset pipeline can pulse this tile's reset while the top is
+  // not yet reset, so the checks wait until the reset has been low for its
+  // minimum length of eight cycles. None of this reaches the netlist.
+  reg [3:0] reset_cycles = 4'd0;
+  reg       checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (!reset_n)
+    if (reset_n)
+      reset_cycles <= 4'd0;
+    else if (reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles == 4'd7 && !reset_n)
       checks_armed <= 1'b1;
   end
 
