@@ -7,7 +7,7 @@ second round of cases came later from a reading of the plan alone. Each
 finding below is a failing case against the plan as it then stood, with
 the fix that the specification now carries and the test or run that
 covers it. The status column says whether that test or run exists and
-what it gave at the RTL freeze (commit ``b219ab3``) and the layouts
+what it gave at the RTL freeze (commit ``04c91cc``) and the layouts
 recorded under ``runs/``.
 
 Findings of the first review
