@@ -106,3 +106,26 @@ reason = "lockup latches where a scan chain passes from ring_clk flops to clk fl
 what = "unread_input"
 names = ["flow_in_data[34]", "flow_in_data[35]", "flow_in_data[36]", "flow_in_data[37]", "flow_in_data[38]", "flow_in_data[39]", "flow_in_data[40]", "flow_in_data[41]", "flow_in_data[42]", "flow_in_data[43]", "flow_in_data[44]", "flow_in_data[45]", "flow_in_data[46]", "flow_in_data[47]", "flow_in_data[48]", "flow_in_data[49]", "flow_in_data[50]", "flow_in_data[51]", "flow_in_data[52]", "flow_in_data[53]", "flow_in_data[54]", "flow_in_data[55]", "flow_in_data[56]", "flow_in_data[57]", "flow_in_data[58]", "flow_in_data[59]", "flow_in_data[60]", "flow_in_data[61]", "flow_in_data[62]", "flow_in_data[63]"]
 reason = "reserved bits of the flow-in beat, which the interface leaves unread"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge"]
+reason = "four-phase request and acknowledge levels of the ring command crossing, each taken through wmf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.command"]
+to = ["u_ring.core_command"]
+reason = "the command is held in ring_clk flops while the request is high and taken into the core once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.reply_data"]
+to = ["u_ring.reply"]
+reason = "the reply is held in core flops while the acknowledge is high and loaded into the ring's shifter once the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.reply"]
+to = ["scan_out"]
+reason = "the end of scan chain 0 in the ring's shifter reaches scan_out[0], which carries data only in shift mode, where both clocks run from the tester at 10 ns"
