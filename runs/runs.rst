@@ -81,3 +81,12 @@ Each level's own record in this folder gives the paths and the causes.
      - 0
      - not recorded
      - ``wmf_top_ports.rst``
+   * - top
+     - 04c91cc
+     - whole sign-off, not complete when recorded
+     - -45.1 / -567
+     - met
+     - none
+     - 0
+     - 2,937
+     - ``wmf_top_signoff.txt``
