@@ -74,3 +74,35 @@ What would fix it
 
 Not run: the ECO stage and a new tree. The top is listed in the pending
 list with this miss.
+
+Flat timing across both levels
+------------------------------
+
+``make flat-timing`` on both routed netlists with the sign-off's
+parasitics of commit 04c91cc (each tile instance read with its own
+path) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+   * - func SS
+     - -56.3 / -1,094
+     - +24.1
+   * - func FF
+     - +84.3 / 0
+     - +3.4
+   * - shift SS
+     - +4,502 / 0
+     - +24.1
+   * - shift FF
+     - +4,702 / 0
+     - +3.4
+
+The misses at SS are on the boundary: the second broadcast stage into the
+tiles' input flops and the tiles' result outputs into the collector. The
+top, timed against the tile's Liberty view, does not see them. The clock
+at the tile ports lies within -120 to +25 ps of the launching or
+capturing register in the top at SS.
