@@ -282,8 +282,12 @@ levels and is bounded by ``set_max_delay`` with a written reason, never
 by a clock group.
 
 Each reset passes through ``wmf_reset_sync`` (two flops, bypassed from
-the pin in test mode). No ASAP7 scan flop has an asynchronous reset, so
-every other register resets synchronously.
+the pin in test mode). The bypass term, ``test_mode`` AND the pin, is one
+kit cell instantiated in the RTL, so that synthesis cannot fold it into the
+logic behind the synchronizer: with ``test_mode`` held at 0 the pin then
+reaches only the first flop, which the crossing check requires. No ASAP7
+scan flop has an asynchronous reset, so every other register resets
+synchronously.
 
 Scan
 ----
