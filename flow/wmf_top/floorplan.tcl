@@ -130,10 +130,15 @@ proc port_names {patterns} {
   }
   return $names
 }
+# The port pins of each side stand close together, so that their port flops
+# do too and share a few leaves of the clock tree: spread over the whole west
+# edge, the flow-in flops' clock arrivals spread by 40 ps, and the port
+# paths' hold and setup windows with them.
 set middle [expr {$die_height / 2}]
+set west_middle [expr {($EDGE_MARGIN + 20 + $sram_y - 5) / 2}]
 set pin_regions [dict create \
-  west left:[expr {$EDGE_MARGIN + 20}]-[expr {$sram_y - 5}] \
-  east right:[expr {$middle - 40}]-[expr {$middle + 40}] \
+  west left:[expr {$west_middle - $PORT_PIN_SPAN / 2}]-[expr {$west_middle + $PORT_PIN_SPAN / 2}] \
+  east right:[expr {$middle - $PORT_PIN_SPAN / 2}]-[expr {$middle + $PORT_PIN_SPAN / 2}] \
   south bottom:[expr {$EDGE_MARGIN + 10}]-[expr {$EDGE_MARGIN + $band_width - 10}]]
 dict for {side patterns} $PIN_SIDES {
   set_io_pin_constraint -pin_names [port_names $patterns] -region [dict get $pin_regions $side]
@@ -142,7 +147,7 @@ place_pins -hor_layers $PIN_LAYER_HORIZONTAL -ver_layers $PIN_LAYER_VERTICAL -co
 
 # REGIONS
 # Each broadcast copy is held to the channel that its six tiles face, the
-# input stage to its pins, the collector to the east band and the ring to the
+# input stage to its pins, the collector to the east band by its pins and the ring to the
 # south edge. The middle channel carries results only, so it is kept free of
 # logic that would crowd its wires.
 proc box_dbu {x0 y0 x1 y1} {
@@ -157,8 +162,10 @@ set core_right [expr {$die_width - $CORE_INSET}]
 set region_boxes [dict create \
   upper_channel [list [expr {$tiles_x - $BROADCAST_GAP / 2}] [lindex $channel_a 0] $tiles_end [lindex $channel_a 1]] \
   lower_channel [list [expr {$tiles_x - $BROADCAST_GAP / 2}] [lindex $channel_c 0] $tiles_end [lindex $channel_c 1]] \
-  input_stage   [list $CORE_INSET [expr {$EDGE_MARGIN + 10}] [expr {$CORE_INSET + $INPUT_STAGE_WIDTH}] $sram_y] \
-  collector     [list [expr {$tiles_end + 1}] $CORE_INSET $core_right $core_top] \
+  input_stage   [list $CORE_INSET [expr {$west_middle - $PORT_PIN_SPAN / 2 - 10}] \
+                  [expr {$CORE_INSET + $INPUT_STAGE_WIDTH}] [expr {$west_middle + $PORT_PIN_SPAN / 2 + 10}]] \
+  collector     [list [expr {$tiles_end + 1}] [expr {$middle - $PORT_PIN_SPAN / 2 - 10}] \
+                  $core_right [expr {$middle + $PORT_PIN_SPAN / 2 + 10}]] \
   ring          [list $EDGE_MARGIN $CORE_INSET [expr {$EDGE_MARGIN + $band_width}] [expr {$CORE_INSET + $RING_HEIGHT}]]]
 dict for {name patterns} $PLACE_REGIONS {
   set region [odb::dbRegion_create $block $name]
@@ -168,6 +175,27 @@ dict for {name patterns} $PLACE_REGIONS {
 }
 set blockage [odb::dbBlockage_create $block {*}[box_dbu $tiles_x [lindex $channel_b 0] $tiles_end [lindex $channel_b 1]]]
 $blockage setSoft
+
+# NORTH STRIP
+# The rows between the macro row and the north edge reach the supply only
+# through the M5 straps that come down past the macros' tops, and the drop
+# analysis found its worst VSS point in them. They start east of the macro
+# row instead, so no cell stands there.
+set strip_bottom [ord::microns_to_dbu [expr {$sram_y + $sram_height}]]
+set strip_end [ord::microns_to_dbu [on_grid [expr {$EDGE_MARGIN + $band_width + $MACRO_HALO}] $site_width]]
+set site_dbu [ord::microns_to_dbu $site_width]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $strip_bottom || [$box xMin] >= $strip_end} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orientation [$row getOrient]
+  set y [$box yMin]
+  set x_max [$box xMax]
+  odb::dbRow_destroy $row
+  set sites [expr {($x_max - $strip_end) / $site_dbu}]
+  odb::dbRow_create $block $name $site $strip_end $y $orientation HORIZONTAL $sites $site_dbu
+}
 
 # ROWS AND TAPS
 # The rows of the 12 um columns between tiles stay, each with a tap at both

@@ -9,9 +9,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M8 and M9 carry the current across the die. M5 to M7 stay sparse because
+# M8 and M9 carry the current across the die. M6 and M7 stay sparse because
 # they also carry the broadcast and the results, and the M9 straps keep one
-# regular pitch from the die origin for the bump sites.
+# regular pitch from the die origin for the bump sites. M5 is twice as dense
+# as M6: it joins the macros' M4 rails and the cell rows to the grid above,
+# and at the pitch of M6 the line-buffer macros dropped most.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $RAIL_WIDTH -followpins
 add_pdn_stripe -grid core -layer M2 -width $RAIL_WIDTH -followpins

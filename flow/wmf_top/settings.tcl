@@ -59,10 +59,11 @@ set PLACE_REGIONS {
   upper_channel {u_bcast.upper_* u_bcast.u_upper_gate.*}
   lower_channel {u_bcast.lower_* u_bcast.u_lower_gate.*}
   input_stage   {u_input.pin_* u_input.ready* u_input.not_ready*}
-  collector     {u_collect.refined_out_* u_collect.skid_*}
+  collector     {u_collect.refined_out_* u_collect.skid_* u_collect.frame_sent* u_collect.result_sent*}
   ring          {u_ring.*}
 }
 set INPUT_STAGE_WIDTH 40.0
+set PORT_PIN_SPAN 60.0          ;# length of edge that the west and east port pins take
 set RING_HEIGHT 30.0
 set TAP_CELL TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
@@ -70,7 +71,7 @@ set TAP_DISTANCE 25
 # POWER GRID
 set RAIL_WIDTH 0.018
 set M5_STRAP_WIDTH 0.12
-set M5_STRAP_PITCH 10.8
+set M5_STRAP_PITCH 5.4
 set M6_STRAP_WIDTH 0.288
 set M6_STRAP_PITCH 21.6
 set M7_STRAP_WIDTH 0.544
