@@ -18,10 +18,12 @@ proc port_flops {pins} {
   }
   return $flops
 }
-set flow_in_flops [port_flops [get_fanout -from [get_ports {flow_in_valid flow_in_data[*]}] -endpoints_only]]
+set flow_in_flops [port_flops [concat \
+  [get_fanout -from [get_ports {flow_in_valid flow_in_data[*]}] -endpoints_only] \
+  [get_fanin -to [get_ports flow_in_ready] -startpoints_only]]]
 set refined_out_flops [port_flops [concat \
   [get_fanout -from [get_ports refined_out_ready] -endpoints_only] \
-  [get_fanin -to [get_ports {flow_in_ready refined_out_valid refined_out_data[*]}] -startpoints_only]]]
+  [get_fanin -to [get_ports {refined_out_valid refined_out_data[*]}] -startpoints_only]]]
 puts "port flops: [dict size $flow_in_flops] flow-in, [dict size $refined_out_flops] refined-out"
 
 # SRAM CLOCK PINS
@@ -40,28 +42,23 @@ foreach inst [$block getInsts] {
 # The tiles' pins are balanced against their Liberty insertion delay, so
 # the tiles' inner registers are clocked with the top's.
 #
-# The port flops form an early branch, built as skew on purpose. Flow-in
-# has no margin for hold at FF otherwise, because its minimum input delay
-# is 0 and the derates take 5% of the whole tree each way. The lead stays
-# under the 5% of the period that sign-off allows between port registers
-# and the mean.
+# The port flops get leaves of their own after the tree (PORT LEAVES).
 set CTS_MAX_SKEW 25
 set CTS_MAX_SLEW 60
-set FLOW_IN_LEAD 30
-set REFINED_OUT_LEAD 10
 set CTS_BUFFERS {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 }
-set_clock_latency -clock clk -$FLOW_IN_LEAD [dict values $flow_in_flops]
-set_clock_latency -clock clk -$REFINED_OUT_LEAD [dict values $refined_out_flops]
-clock_tree_synthesis -buf_list $CTS_BUFFERS -latency_as_skew {*}[tree_options $CTS_MAX_SKEW $CTS_MAX_SLEW]
+clock_tree_synthesis -buf_list $CTS_BUFFERS {*}[tree_options $CTS_MAX_SKEW $CTS_MAX_SLEW]
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCK PINS
-# Each SRAM joins the leaf of the register tree nearest its clock pin, so it
-# is clocked with the flops that capture its read data. A leaf is a tree
-# buffer that drives register clock pins and has no clock gate above it,
-# since the SRAMs run on the free clock.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from
+# the net that drives the register leaf nearest that pin, so it is clocked
+# with the flops that capture its read data. A leaf is a tree buffer that
+# drives register clock pins and has no clock gate above it, since the SRAMs
+# run on the free clock. Hung on the leaf itself, the macro pin and its wire
+# slowed the clock edge at the leaf's flops past the slew limit.
+set SRAM_CLOCK_BUFFER BUFx4_ASAP7_75t_L
 proc free_clock_buffer {inst} {
   global CTS_BUFFERS
   while {[[$inst getMaster] getName] in $CTS_BUFFERS} {
@@ -87,6 +84,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set buffer_master [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER]
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
@@ -96,9 +94,111 @@ foreach iterm $sram_pins {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best} { set best $distance; set nearest $inst }
   }
-  $iterm connect [[$nearest findITerm Y] getNet]
-  puts [format "%s on %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] [expr {$best / 1000.0}]]
+  set sram [$iterm getInst]
+  set name clkbuf_sram_[string map {. _} [$sram getName]]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # Beside the pin, on the channel side of the macro; legalized below.
+  set box [$sram getBBox]
+  set halo [ord::microns_to_dbu [expr {$MACRO_HALO + 0.5}]]
+  if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+    set x [expr {[$box xMax] + $halo}]
+  } else {
+    set x [expr {[$box xMin] - $halo - [$buffer_master getWidth]}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %s beside its pin, fed with %s, %.1f um away" [$sram getName] $name \
+    [$nearest getName] [expr {$best / 1000.0}]]
 }
+# PORT LEAVES
+# Each side's port flops share one leaf buffer of their own. It is a
+# sibling of the builder's leaf that clocked most of them: fed from the same
+# net, it has the same buffers and wires above it, so the port flops arrive
+# with the registers around them at SS and FF alike. On the builder's
+# leaves one side's port flops spread by 20 to 40 ps; a leaf fed from a
+# point picked by arrival, for a lead, drifted apart between corners once
+# routed (43 ps ahead of the mean at SS, 6 at FF), and hold padding for FF
+# then broke setup at SS, because the port budgets count from the mean.
+set PORT_LEAF_BUFFER BUFx16f_ASAP7_75t_L
+set PORT_LEAF_REACH 60.0   ;# um from the flops' median place
+set leaf_master [[ord::get_db] findMaster $PORT_LEAF_BUFFER]
+foreach {side flops} [list west $flow_in_flops east $refined_out_flops] {
+  # The leaf takes the clock pins of the side's port flops that stand near
+  # their median place and hang on the free clock; a flop behind a clock
+  # gate keeps its gate, and a far one its own leaf.
+  set xs {}
+  set ys {}
+  foreach name [dict keys $flops] {
+    lassign [[$block findInst $name] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set reach [ord::microns_to_dbu $PORT_LEAF_REACH]
+  set iterms {}
+  set sum_x 0
+  set sum_y 0
+  foreach name [dict keys $flops] {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    lassign [$inst getLocation] x y
+    if {$driver eq "" || ![free_clock_buffer $driver] || \
+        abs($x - $median_x) + abs($y - $median_y) > $reach} {
+      puts "$side port flop $name keeps its leaf"
+      continue
+    }
+    incr sum_x $x
+    incr sum_y $y
+    lappend iterms $iterm
+  }
+  set centre_x [expr {$sum_x / [llength $iterms]}]
+  set centre_y [expr {$sum_y / [llength $iterms]}]
+  set leaf [odb::dbInst_create $block $leaf_master clkbuf_port_$side]
+  set leaf_net [odb::dbNet_create $block clkbuf_port_${side}_clk]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  $leaf setLocation $centre_x $centre_y
+  $leaf setPlacementStatus PLACED
+  set drivers {}
+  foreach iterm $iterms {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { dict incr drivers [[$other getInst] getName] }
+    }
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  set sibling [lindex [lsort -stride 2 -index 1 -integer -decreasing $drivers] 0]
+  [$leaf findITerm A] connect [[[$block findInst $sibling] findITerm A] getNet]
+  puts "$side port leaf: [llength $iterms] flops, a sibling of $sibling"
+}
+
+# Tree buffers left without loads go.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $CTS_BUFFERS} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+    }
+  }
+}
+
+global_connect
+detailed_placement
 
 # SCAN ENABLE
 # The enable reaches every scan flop and clock gate, so it gets a buffer
@@ -107,10 +207,8 @@ estimate_parasitics -placement
 repair_design {*}[case_port_options]
 
 # CONSTRAINTS AFTER THE TREE
-set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
-free_scan_enable
 estimate_parasitics -placement
+read_constraints_again
 
 # REPAIR
 set SETUP_MARGIN 10
