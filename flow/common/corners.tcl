@@ -40,6 +40,18 @@ proc tree_options {max_skew max_slew} { return {} }
 proc case_port_options {} { return {} }
 proc repair_effort {level} {}
 proc router_violations {report} { return unchecked }
+# Repair on the routed database: extract, repair hold without breaking
+# setup, and route the changed nets.
+proc repair_routed {setup_margin hold_margin} {
+  global platform reports SIGNAL_LAYERS
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  global_route -start_incremental
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/repair_routed_drc.rpt \
+    -bottom_routing_layer [lindex $SIGNAL_LAYERS 0] -top_routing_layer [lindex $SIGNAL_LAYERS 1]
+}
 proc wiring_faults {} { return unchecked }
 if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
 
@@ -53,6 +65,18 @@ proc load_stage {stage} {
   read_sdc constraints/$design.sdc
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# Reads the constraints again once the clock wires have values. The port
+# budgets count from the register nearest the mean clock arrival, and that
+# register is picked when the constraints are read: picked before the
+# parasitics, it was 20 ps off the mean at FF, and hold at the flow-in
+# ports looked 24 ps better than sign-off found it.
+proc read_constraints_again {} {
+  global design
+  set ::clock_tree_built 1
+  read_sdc constraints/$design.sdc
+  free_scan_enable
 }
 
 # The flow times scan paths with the functional clock. The scan enable is

@@ -1,5 +1,5 @@
 source flow/common/corners.tcl
-load_stage 7_route
+load_stage 7_eco
 free_scan_enable
 
 # FILLER CELLS
@@ -23,6 +23,7 @@ write_verilog $build/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+read_constraints_again
 
 # CHECKS AND REPORTS
 set report_stage final

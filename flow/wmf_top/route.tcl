@@ -10,6 +10,7 @@ global_route -congestion_report_file $reports/7_congestion.rpt -verbose
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+read_constraints_again
 set report_stage 7_groute
 source flow/common/report_timing.tcl
 puts [format "hold WNS %.1f ps at FF" [worst_slack -min -scene FF]]

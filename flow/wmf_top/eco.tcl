@@ -1,0 +1,87 @@
+source flow/common/corners.tcl
+load_stage 7_route
+set_dont_use $DONT_USE
+free_scan_enable
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ECO ON THE ROUTED DATABASE
+# Timing here uses parasitics extracted from the detailed wiring. Hold
+# repair at the tree and on global routes pads paths by estimates of the
+# clock wires, and on the port paths some of that padding turns out more
+# than hold needs once routed, and costs setup at SS. Global routes also
+# give the clock nets less delay than their detailed wiring, so ends that
+# met hold narrowly at global route can miss it now.
+# Extracted values are timed from a SPEF file, as in the final stage.
+proc extract_for_timing {} {
+  global platform build
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/7_eco_timing.spef
+  read_spef $build/7_eco_timing.spef
+  read_constraints_again
+}
+extract_for_timing
+proc timing_line {label} {
+  format "%s: setup WNS %.1f ps at SS; hold WNS %.1f ps at FF, %.1f ps at SS" $label \
+    [worst_slack -max -scene SS] [worst_slack -min -scene FF] [worst_slack -min -scene SS]
+}
+puts [timing_line before]
+
+# SURPLUS HOLD PADDING
+# A buffer of hold repair (named hold*) on a path that misses setup goes if
+# every path through it keeps the hold margin without its delay. Taken one
+# at a time, worst setup first, with the slacks timed again after each.
+set HOLD_MARGIN 4
+proc hold_surplus {name} {
+  set out [get_pins $name/Y]
+  set delay [expr {[get_property $out arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
+  list [get_property $out slack_max] [expr {[get_property $out slack_min] - $delay}]
+}
+global_route -start_incremental
+set removed {}
+while 1 {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || [$inst findITerm Y] eq "NULL"} continue
+    lassign [hold_surplus $name] setup left
+    if {$setup < 0 && $left > $HOLD_MARGIN} { lappend candidates [list $setup $name] }
+  }
+  set count [llength $removed]
+  foreach entry [lsort -real -index 0 $candidates] {
+    set name [lindex $entry 1]
+    lassign [hold_surplus $name] setup left
+    if {$setup >= 0 || $left <= $HOLD_MARGIN} continue
+    set inst [$block findInst $name]
+    set nets [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
+    set names [lmap net $nets { $net getName }]
+    remove_buffers $name
+    lappend removed $name
+    # The net that remains has lost part of its wiring: it is routed again.
+    foreach net_name $names {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  if {[llength $removed] == $count} break
+}
+global_route -end_incremental
+puts "surplus hold buffers removed: [llength $removed]"
+detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 \
+  -bottom_routing_layer [lindex $SIGNAL_LAYERS 0] -top_routing_layer [lindex $SIGNAL_LAYERS 1]
+extract_for_timing
+puts [timing_line "surplus removed"]
+
+# REPAIR
+# Hold first, without breaking setup; routes and extracts again.
+set total [llength [$block getInsts]]
+repair_routed 0 $HOLD_MARGIN
+puts "cells added in repair: [expr {[llength [$block getInsts]] - $total}]"
+
+# REPORT
+extract_for_timing
+set report_stage 7_eco
+source flow/common/report_timing.tcl
+puts [timing_line after]
+
+write_db $build/7_eco.odb
