@@ -30,7 +30,7 @@ define top_logged
 	@$(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: FORCE top-synth top-place top-cts top-route top-final top-early
+.PHONY: FORCE top-synth top-place top-cts top-route top-eco top-final top-early
 FORCE:
 
 # SYNTHESIS
@@ -87,7 +87,7 @@ $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def &: $(TOP_BUILD)/stamps/5_place
 
 # CLOCK TREE
 TOP_LAYOUT_COMMON := flow/common/corners.tcl tools/pnr_hooks.tcl flow/common/report_timing.tcl $(TOP_COMMON)
-TOP_CTS_IN := $(TOP_BUILD)/5_place.odb flow/$(TOP)/cts.tcl flow/$(TOP)/clock_report.tcl $(TOP_LAYOUT_COMMON)
+TOP_CTS_IN := $(TOP_BUILD)/5_place.odb flow/$(TOP)/cts.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/clock_arrival.tcl $(TOP_LAYOUT_COMMON)
 
 $(TOP_BUILD)/stamps/6_cts: $(TOP_CTS_IN) FORCE
 	$(call top_stamp,$(TOP_CTS_IN))
@@ -106,11 +106,22 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/stamps/7_route
 	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TOP)/route.tcl,7_route)
 	@cat $(TOP_BUILD)/reports/7_groute_repaired_summary.txt
 
+# ECO
+# Hold repair on the routed database, timed with extracted wiring.
+TOP_ECO_IN := $(TOP_BUILD)/7_route.odb flow/$(TOP)/eco.tcl $(TOP_LAYOUT_COMMON)
+
+$(TOP_BUILD)/stamps/7_eco: $(TOP_ECO_IN) FORCE
+	$(call top_stamp,$(TOP_ECO_IN))
+
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/stamps/7_eco
+	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TOP)/eco.tcl,7_eco)
+	@grep -h -e "^before" -e "^after" -e "^cells added" $(TOP_BUILD)/logs/7_eco.log
+
 # FINAL DATABASE AND GDS
 # KLayout merges the cells' and the tile's GDS, and OpenROAD draws the
 # picture from the DEF. The small copy is the one kept in runs/.
 TOP_FINAL := $(foreach file,final.odb final.def final.v final.spef final.gds final.png,$(TOP_BUILD)/$(file))
-TOP_FINAL_IN := $(TOP_BUILD)/7_route.odb flow/$(TOP)/finish.tcl flow/$(TOP)/clock_report.tcl \
+TOP_FINAL_IN := $(TOP_BUILD)/7_eco.odb flow/$(TOP)/finish.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/clock_arrival.tcl \
   flow/$(TOP)/merge_gds.py flow/common/picture.tcl build/wmf_tile/final.gds $(TOP_LAYOUT_COMMON)
 
 $(TOP_BUILD)/stamps/final: $(TOP_FINAL_IN) FORCE
@@ -138,4 +149,5 @@ top-synth: $(TOP_BUILD)/1_synth.v
 top-place: $(TOP_BUILD)/5_place.def
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-route: $(TOP_BUILD)/7_route.odb
+top-eco: $(TOP_BUILD)/7_eco.odb
 top-final: $(TOP_FINAL)

@@ -15,6 +15,15 @@ proc repair_effort {level} {
   set_effort $level
 }
 
+# REPAIR ON THE ROUTED DATABASE
+# The router's own command extracts, repairs, routes and extracts again,
+# and takes back a round that loses.
+proc repair_routed {setup_margin hold_margin} {
+  global platform
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+}
+
 # CHECKS
 proc router_violations {report} {
   detailed_route -check_only -output_drc $report -verbose 0
