@@ -3,7 +3,7 @@ THREADS ?= 4
 SIGNOFF ?= signoff
 export PROJECT_ROOT THREADS
 
-.PHONY: all model-test cases cases-check bench-signoff early-signoff \
+.PHONY: all model-test cases cases-check bump-sources-check bench-signoff early-signoff \
         floorplan-check slack-check flow ci signoff
 
 all: flow
@@ -29,6 +29,14 @@ cases-check:
 	cd build/cases_check && python3 model/make_cases.py
 	diff -r tests/cases/tile build/cases_check/tests/cases/tile
 	diff -r tests/cases/top build/cases_check/tests/cases/top
+
+# The supply feed points in the top's sign-off configuration must be what
+# their generator prints from the bump sites today.
+BUMP_CONFIG ?= signoff/wmf_top.toml
+bump-sources-check:
+	@mkdir -p build
+	python3 flow/bump_sources.py > build/bump_sources.txt
+	grep '^sources\.' $(BUMP_CONFIG) | diff build/bump_sources.txt -
 
 # SIGN-OFF, FUNCTION GROUP
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -64,6 +72,7 @@ slack-check:
 ci:
 	$(MAKE) model-test
 	$(MAKE) cases-check
+	$(MAKE) bump-sources-check
 	$(MAKE) bench-signoff
 	$(MAKE) flow
 	$(MAKE) early-signoff

@@ -100,8 +100,13 @@ inside.
 
 The bumps stand on a regular grid of 43.2 um in both directions, four M9
 strap pitches. The VSS grid is offset from the VDD grid by 16.2 um in x,
-onto the nearest VSS strap, and by half a pitch (21.6 um) in y. Each bump lands on an M9 strap of its own net, which is
-where the drop analysis feeds the grid.
+onto the nearest VSS strap, and by half a pitch (21.6 um) in y. Each bump
+is a pad 16 um square, centred on an M9 strap of its own net and joined to
+it along the pad's whole width; the other net's straps pass under the pad
+without a via. The drop analysis feeds each pad's strap at five points
+3.6 um apart along the strap (the pad's width less one strap width), so
+520 points a net; ``flow/bump_sources.py`` prints them for the sign-off
+configuration, and ``make bump-sources-check`` compares the two.
 
 .. list-table::
    :header-rows: 1
