@@ -1,7 +1,11 @@
 # CLOCK TREE
 # The router's tree builder spends skew on timing unless -max_skew bounds it.
-proc tree_options {max_skew max_slew} {
-  list -max_skew $max_skew -max_slew $max_slew
+# With leads, the clock latencies set on sinks before the tree are built as
+# early or late branches (-latency_as_skew).
+proc tree_options {max_skew max_slew {leads 0}} {
+  set options [list -max_skew $max_skew -max_slew $max_slew]
+  if {$leads} { lappend options -latency_as_skew }
+  return $options
 }
 
 # REPAIR
