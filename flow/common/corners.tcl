@@ -36,7 +36,7 @@ foreach timing_corner {SS FF} {
 # TOOL HOOKS
 # Options that only the team's router takes come from the hook file that
 # the make include names. Without it the stages run on stock OpenROAD.
-proc tree_options {max_skew max_slew} { return {} }
+proc tree_options {max_skew max_slew {leads 0}} { return {} }
 proc case_port_options {} { return {} }
 proc repair_effort {level} {}
 proc router_violations {report} { return unchecked }

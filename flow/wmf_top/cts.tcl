@@ -1,6 +1,6 @@
 source flow/common/corners.tcl
 load_stage 5_place
-set_dont_use $DONT_USE
+set_dont_use [concat $DONT_USE $HOLD_DONT_USE]
 free_scan_enable
 set block [ord::get_db_block]
 
@@ -42,13 +42,25 @@ foreach inst [$block getInsts] {
 # The tiles' pins are balanced against their Liberty insertion delay, so
 # the tiles' inner registers are clocked with the top's.
 #
-# The port flops get leaves of their own after the tree (PORT LEAVES).
+# The port flops form an early branch, built as skew on purpose. Flow-in
+# has little margin for hold at FF otherwise, because its minimum input
+# delay is 0 and the derates take 5% of the whole tree each way. The lead
+# stays under the 5% of the period that sign-off allows between port
+# registers and the mean. Leaves of their own for the port flops, fed
+# beside their neighbours' leaves with no lead, left the flow-in paths
+# 34 ps short of setup at SS with hold at FF 10 ps short, on a tree whose
+# mean arrival was 66 ps later at SS than with this branch (runs of the
+# top's port-path record).
 set CTS_MAX_SKEW 25
 set CTS_MAX_SLEW 60
+set FLOW_IN_LEAD 30
+set REFINED_OUT_LEAD 10
 set CTS_BUFFERS {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 }
-clock_tree_synthesis -buf_list $CTS_BUFFERS {*}[tree_options $CTS_MAX_SKEW $CTS_MAX_SLEW]
+set_clock_latency -clock clk -$FLOW_IN_LEAD [dict values $flow_in_flops]
+set_clock_latency -clock clk -$REFINED_OUT_LEAD [dict values $refined_out_flops]
+clock_tree_synthesis -buf_list $CTS_BUFFERS {*}[tree_options $CTS_MAX_SKEW $CTS_MAX_SLEW 1]
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCK PINS
@@ -115,73 +127,6 @@ foreach iterm $sram_pins {
   puts [format "%s: %s beside its pin, fed with %s, %.1f um away" [$sram getName] $name \
     [$nearest getName] [expr {$best / 1000.0}]]
 }
-# PORT LEAVES
-# Each side's port flops share one leaf buffer of their own. It is a
-# sibling of the builder's leaf that clocked most of them: fed from the same
-# net, it has the same buffers and wires above it, so the port flops arrive
-# with the registers around them at SS and FF alike. On the builder's
-# leaves one side's port flops spread by 20 to 40 ps; a leaf fed from a
-# point picked by arrival, for a lead, drifted apart between corners once
-# routed (43 ps ahead of the mean at SS, 6 at FF), and hold padding for FF
-# then broke setup at SS, because the port budgets count from the mean.
-set PORT_LEAF_BUFFER BUFx16f_ASAP7_75t_L
-set PORT_LEAF_REACH 60.0   ;# um from the flops' median place
-set leaf_master [[ord::get_db] findMaster $PORT_LEAF_BUFFER]
-foreach {side flops} [list west $flow_in_flops east $refined_out_flops] {
-  # The leaf takes the clock pins of the side's port flops that stand near
-  # their median place and hang on the free clock; a flop behind a clock
-  # gate keeps its gate, and a far one its own leaf.
-  set xs {}
-  set ys {}
-  foreach name [dict keys $flops] {
-    lassign [[$block findInst $name] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-  set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-  set reach [ord::microns_to_dbu $PORT_LEAF_REACH]
-  set iterms {}
-  set sum_x 0
-  set sum_y 0
-  foreach name [dict keys $flops] {
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm CLK]
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} { set driver [$other getInst] }
-    }
-    lassign [$inst getLocation] x y
-    if {$driver eq "" || ![free_clock_buffer $driver] || \
-        abs($x - $median_x) + abs($y - $median_y) > $reach} {
-      puts "$side port flop $name keeps its leaf"
-      continue
-    }
-    incr sum_x $x
-    incr sum_y $y
-    lappend iterms $iterm
-  }
-  set centre_x [expr {$sum_x / [llength $iterms]}]
-  set centre_y [expr {$sum_y / [llength $iterms]}]
-  set leaf [odb::dbInst_create $block $leaf_master clkbuf_port_$side]
-  set leaf_net [odb::dbNet_create $block clkbuf_port_${side}_clk]
-  $leaf_net setSigType CLOCK
-  [$leaf findITerm Y] connect $leaf_net
-  $leaf setLocation $centre_x $centre_y
-  $leaf setPlacementStatus PLACED
-  set drivers {}
-  foreach iterm $iterms {
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} { dict incr drivers [[$other getInst] getName] }
-    }
-    $iterm disconnect
-    $iterm connect $leaf_net
-  }
-  set sibling [lindex [lsort -stride 2 -index 1 -integer -decreasing $drivers] 0]
-  [$leaf findITerm A] connect [[[$block findInst $sibling] findITerm A] getNet]
-  puts "$side port leaf: [llength $iterms] flops, a sibling of $sibling"
-}
-
 # Tree buffers left without loads go.
 set removed 1
 while {$removed} {

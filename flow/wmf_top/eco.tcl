@@ -1,6 +1,6 @@
 source flow/common/corners.tcl
 load_stage 7_route
-set_dont_use $DONT_USE
+set_dont_use [concat $DONT_USE $HOLD_DONT_USE]
 free_scan_enable
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -72,9 +72,24 @@ detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 \
 extract_for_timing
 puts [timing_line "surplus removed"]
 
-# REPAIR
-# Hold first, without breaking setup; routes and extracts again.
+# HOLD FIRST
+# Ends that miss hold, or meet it by less than the margin, are padded even
+# where that costs setup: a setup miss at SS lowers the clock of the slow
+# parts, a hold miss fails every part. On the port paths the two checks
+# leave little room between them, and the repair on routed wires below
+# pads no end whose setup would break, so a hold miss could stay.
 set total [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -hold -hold_margin $HOLD_MARGIN -allow_setup_violations
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/7_eco_hold_drc.rpt -verbose 1 \
+  -bottom_routing_layer [lindex $SIGNAL_LAYERS 0] -top_routing_layer [lindex $SIGNAL_LAYERS 1]
+extract_for_timing
+puts [timing_line "hold padded"]
+
+# REPAIR
+# Setup and limits, without breaking hold; routes and extracts again.
 repair_routed 0 $HOLD_MARGIN
 puts "cells added in repair: [expr {[llength [$block getInsts]] - $total}]"
 

@@ -1,6 +1,6 @@
 source flow/common/corners.tcl
 load_stage 6_cts
-set_dont_use $DONT_USE
+set_dont_use [concat $DONT_USE $HOLD_DONT_USE]
 free_scan_enable
 
 # GLOBAL ROUTE

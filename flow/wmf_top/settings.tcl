@@ -96,6 +96,15 @@ set SYNC_FIRST_STAGES {*stage1*}
 # The hold buffers are slow at any load, so setup repair leaves them for the
 # hold repair after the tree.
 set PLACE_DONT_USE {HB*}
+# Nor does hold repair take them, from the tree on. Hold at FF on the
+# flow-in pins and setup at SS on the same paths leave little between
+# them, since the port budgets count from the mean arrival and the derates
+# act on the whole tree: a pad that grows less from FF to SS leaves more.
+# At the Liberty tables' second slew and load point the hold cell
+# HB1xp67 (RVT) grows 1.91 times, BUFx2 1.90 in RVT, 1.76 in LVT and 1.67
+# in SLVT; on the routed top the pads came out HB1xp67 twice on the worst
+# flow-in path, and with hold cells barred both checks met there.
+set HOLD_DONT_USE {HB*}
 set PLACE_DENSITY 0.55
 set PORT_BUFFER BUFx4_ASAP7_75t_R
 set MAX_WIRE_LENGTH 60         ;# longest unbuffered wire, um
