@@ -106,3 +106,122 @@ tiles' input flops and the tiles' result outputs into the collector. The
 top, timed against the tile's Liberty view, does not see them. The clock
 at the tile ports lies within -120 to +25 ps of the launching or
 capturing register in the top at SS.
+
+Second round: the tree and the pads
+-----------------------------------
+
+Three changes landed between the rounds: a clock buffer of its own at
+each SRAM clock pin (for the clock slew miss), the constraints read again
+once the wires have extracted values (so that the budgets' reference pin
+is chosen on the tree as routed), and an ECO stage on the routed database
+that takes out hold buffers whose delay no path needs and repairs again on
+extracted wiring.
+
+The clock tree was also changed so that each side's port flops shared one
+leaf of their own, fed from the same net as the builder's leaf that
+clocked most of them, with no lead. Each run below is the whole top from
+the floorplan on, against the tile's views of the same routed tile, built
+with eight threads on commit ``ee3ac67`` with the stated change
+uncommitted, except the last row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS / TNS at SS (ps)
+     - hold WNS at FF (ps)
+   * - port leaves beside their neighbours (``ee3ac67``)
+     - -34.3 / -1,205
+     - -10.5
+   * - the same, hold padded first on the routed database
+     - -70.7 / -2,209
+     - +3.8
+   * - port leaves fed through a chain of clock buffers from an earlier
+       tree net within 120 um, chosen by the estimated lead
+     - -90.1 / -6,383
+     - +6.8
+   * - the same within 300 um
+     - -197.0 / -11,287
+     - +1.1
+   * - early branch again (30 ps flow-in, 10 ps refined-out), hold
+       padded first
+     - -11.5 / -77
+     - +5.5
+   * - the same, hold repair without hold cells (``a2a8bab``)
+     - +0.7 / 0
+     - +4.1
+   * - ``a2a8bab``, sign-off run of slack and clocks
+     - -3.9 / -12 (5 endpoints)
+     - +5.7
+   * - ``a2a8bab`` with setup margin 5 ps and hold margin 1.5 ps on the
+       routed database
+     - +2.0 / 0
+     - +1.7
+   * - the same with all port flops in LVT
+     - -8.2 / -9
+     - +1.8
+   * - the same with RVT port flops and 20 ps asked for flow-in
+     - -12.5 / -122
+     - +2.0
+   * - the same with 25 ps asked
+     - +1.0 / 0
+     - +1.8
+
+Diagnosis
+~~~~~~~~~
+
+With the port leaves beside their neighbours, the worst flow-in flop was
+clocked at the reference pin's time at FF but about 49 ps before it at SS,
+and ten flow-in flops missed both checks at once (``pin_data[0]``: setup
+-9.7 ps at SS, hold -10.5 ps at FF). For such a path padding cannot help:
+a pad that adds d at FF adds about r times d at SS, so setup slack plus r
+times hold slack stays the same whatever is added, and it was below zero.
+Padding hold first showed it: hold met and setup fell to -70.7 ps.
+
+Two things move that sum. The clock of the port flops, relative to the
+reference pin, at SS against FF; and r itself. The early branch from the
+tree builder gave both a smaller spread between corners and a shallower
+tree (mean arrival 486.9 ps at SS against 553.5 ps), and the sum rose to
+about -11 ps. The pads were hold cells (``HB1xp67`` twice on the worst
+path, 42.4 ps and 38.4 ps at SS). With hold cells barred from hold repair
+from the tree on, the pads are buffers, mostly LVT and SLVT, whose delay
+grows 1.67 to 1.76 times from FF to SS at the Liberty tables' second
+slew and load point, against 1.91 for ``HB1xp67``, and both checks met.
+
+The chains of clock buffers were meant to give the port leaves a lead at
+SS equal to the one at FF. The estimated leads at placement did not hold
+once routed, and the chain's buffers, placed on the leaf and spread by
+legalisation, took internal paths down with them (``u_collect`` and
+``u_window`` endpoints at -197 ps). The script was not kept.
+
+Sign-off of ``a2a8bab``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only slack,clocks,electrical`` on the routed top of
+``a2a8bab``: electrical passes; setup at SS in functional mode fails by
+3.9 ps on five flow-in paths (``flow_in_data[10]`` into
+``u_input.pin_data[10]``, -11.9 ps in all), and hold passes at +5.7 ps.
+The sign-off's extraction read the worst path 4.6 ps slower than the
+flow's (2.3 ps later at the reference pin, 1.9 ps earlier at the capture
+flop) and hold 1.6 ps better. The clocks check fails on port skew:
+``u_input.pin_data[8]`` is clocked at 453.7 ps at SS against a mean of
+487.9 ps, 34.2 ps ahead where 33.35 ps (5% of the period) is allowed, and
+20 of 75 port registers are over.
+
+What followed
+~~~~~~~~~~~~~
+
+- The routed-database stage now aims at 5 ps of setup and 1.5 ps of hold,
+  from the offsets between the two extractions above.
+- LVT port flops have a shorter setup time at SS (25.1 ps against 36.4
+  ps) but left hold at FF 14.8 ps short before the routed stage, and the
+  padding then cost more setup than the shorter setup time gave. Not
+  kept.
+- The early branch stays at 30 ps asked: with 25 ps the earliest port
+  flop came out further ahead by the flow's own report (36.0 ps), and with
+  20 ps the flow-in paths fell 12.5 ps short. The port flops spread by
+  about 35 ps at SS on the routed tree, so some lead the mean by more than
+  is asked. A tree that holds the port flops of each side within a few
+  picoseconds of each other is the open fix for both the port skew and
+  the last picoseconds of setup.
+

@@ -45,8 +45,12 @@ foreach inst [$block getInsts] {
 # The port flops form an early branch, built as skew on purpose. Flow-in
 # has little margin for hold at FF otherwise, because its minimum input
 # delay is 0 and the derates take 5% of the whole tree each way. The lead
-# stays under the 5% of the period that sign-off allows between port
-# registers and the mean. Leaves of their own for the port flops, fed
+# should stay under the 5% of the period (33.35 ps) that sign-off allows
+# between port registers and the mean; the routed port flops spread by
+# about 35 ps at SS, so the earliest of them lead by more than asked:
+# 34.2 ps with 30 asked (sign-off run of commit a2a8bab), 36.0 ps by the
+# flow's report with 25 asked, while 20 asked left the flow-in paths
+# 12.5 ps short of setup. Leaves of their own for the port flops, fed
 # beside their neighbours' leaves with no lead, left the flow-in paths
 # 34 ps short of setup at SS with hold at FF 10 ps short, on a tree whose
 # mean arrival was 66 ps later at SS than with this branch (runs of the

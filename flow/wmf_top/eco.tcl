@@ -31,7 +31,12 @@ puts [timing_line before]
 # A buffer of hold repair (named hold*) on a path that misses setup goes if
 # every path through it keeps the hold margin without its delay. Taken one
 # at a time, worst setup first, with the slacks timed again after each.
-set HOLD_MARGIN 4
+# The sign-off's own extraction read the flow-in port paths 4.6 ps slower
+# at SS and their hold 1.6 ps better at FF than this stage's extraction
+# did (the routed top of commit a2a8bab), so setup keeps a margin here and
+# hold a smaller one.
+set SETUP_MARGIN 5
+set HOLD_MARGIN 1.5
 proc hold_surplus {name} {
   set out [get_pins $name/Y]
   set delay [expr {[get_property $out arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
@@ -90,7 +95,7 @@ puts [timing_line "hold padded"]
 
 # REPAIR
 # Setup and limits, without breaking hold; routes and extracts again.
-repair_routed 0 $HOLD_MARGIN
+repair_routed $SETUP_MARGIN $HOLD_MARGIN
 puts "cells added in repair: [expr {[llength [$block getInsts]] - $total}]"
 
 # REPORT
