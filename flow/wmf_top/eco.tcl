@@ -27,6 +27,65 @@ proc timing_line {label} {
 }
 puts [timing_line before]
 
+# PORT SKEW
+# Sign-off allows a port register to lead the mean clock arrival at the
+# registers by 5% of the period (33.35 ps). The tree builder gives the
+# flow-in branch its asked lead only to within about 6 ps (30.7 ps at SS
+# with 30 asked, 35.8 ps with 25 asked, by this extraction), and the
+# sign-off's extraction read it 3.5 ps larger (34.2 ps, commit a2a8bab).
+# Where a port flop leads by more than PORT_LEAD_LIMIT here, the leaf
+# buffer that clocks it takes the RVT cell of the same footprint and pins,
+# which adds delay at that leaf without new wiring. An RVT buffer grows
+# more from FF to SS than the LVT and SLVT buffers that pad hold, so the
+# flow-in paths also gain room between setup at SS and hold at FF. With a
+# limit of 28 ps, nine of the eleven flow-in leaves were swapped and the
+# sign-off read setup -1.1 ps on a flop of an unswapped leaf; with 22 ps
+# all eleven are, and it read +1.5 ps setup, +4.2 ps hold and 29.5 ps of
+# port skew.
+set PORT_LEAD_LIMIT 22.0
+source flow/wmf_top/clock_arrival.tcl
+set port_pins [concat \
+  [get_fanout -from [get_ports {flow_in_valid flow_in_data[*] refined_out_ready}] -endpoints_only] \
+  [get_fanin -to [get_ports {flow_in_ready refined_out_valid refined_out_data[*]}] -startpoints_only]]
+set port_flops [lsort -unique [lmap pin $port_pins { get_full_name [$pin instance] }]]
+set register_pins {}
+foreach pin [get_fanout -from [get_ports clk] -endpoints_only] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+    lappend register_pins [get_full_name $pin]
+  }
+}
+proc port_leads {} {
+  global register_pins port_flops block
+  set sum 0.0
+  foreach pin $register_pins { set sum [expr {$sum + [clock_arrival $pin SS]}] }
+  set mean [expr {$sum / [llength $register_pins]}]
+  set leads {}
+  foreach name $port_flops {
+    if {[[$block findInst $name] findITerm CLK] eq "NULL"} continue
+    dict set leads $name [expr {$mean - [clock_arrival $name/CLK SS]}]
+  }
+  return $leads
+}
+set leads [port_leads]
+set swapped {}
+dict for {name lead} $leads {
+  if {$lead <= $PORT_LEAD_LIMIT} continue
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set leaf [$iterm getInst]
+    set master [[$leaf getMaster] getName]
+    if {[regexp {^(BUF.*_ASAP7_75t_)L$} $master -> stem] && [$leaf getName] ni $swapped} {
+      $leaf swapMaster [[ord::get_db] findMaster ${stem}R]
+      lappend swapped [$leaf getName]
+    }
+  }
+}
+set before [tcl::mathfunc::max {*}[dict values $leads]]
+set after [tcl::mathfunc::max {*}[dict values [port_leads]]]
+puts [format "port skew: largest lead %.1f ps at SS, %.1f ps after %d leaves in RVT" $before $after [llength $swapped]]
+
 # SURPLUS HOLD PADDING
 # A buffer of hold repair (named hold*) on a path that misses setup goes if
 # every path through it keeps the hold margin without its delay. Taken one
