@@ -63,6 +63,14 @@ set hold_tns [figure {report_tns -min -digits 1} {([-0-9.]+)}]
 set inputs [get_pins -of_objects $tiles -filter "direction == input"]
 set outputs [get_pins -of_objects $tiles -filter "direction == output"]
 set channel [open $reports/$name.rpt w]
+# The worst endpoints anywhere, so that a miss off the boundary is named too.
+foreach delay {max min} {
+  puts $channel "WORST ENDPOINTS anywhere, [expr {$delay eq "max" ? "setup" : "hold"}]"
+  with_output_to_variable text {
+    report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+  }
+  puts $channel $text
+}
 foreach {label pins} [list "into the tiles" $inputs "out of the tiles" $outputs] {
   foreach delay {max min} {
     puts $channel "WORST PATHS $label, [expr {$delay eq "max" ? "setup" : "hold"}]"
