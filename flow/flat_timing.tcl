@@ -70,6 +70,10 @@ foreach delay {max min} {
     report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
   }
   puts $channel $text
+  with_output_to_variable text {
+    report_checks -path_delay $delay -format full_clock_expanded -fields {fanout cap slew} -digits 1
+  }
+  puts $channel $text
 }
 foreach {label pins} [list "into the tiles" $inputs "out of the tiles" $outputs] {
   foreach delay {max min} {
