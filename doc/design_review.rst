@@ -7,8 +7,9 @@ second round of cases came later from a reading of the plan alone. Each
 finding below is a failing case against the plan as it then stood, with
 the fix that the specification now carries and the test or run that
 covers it. The status column says whether that test or run exists and
-what it gave at the RTL freeze (commit ``04c91cc``) and the layouts
-recorded under ``runs/``.
+what it gave on the frozen RTL (commit ``04c91cc``, with the one change
+after the freeze in commit ``a73d551``) in the whole sign-off runs of both
+levels at commit ``6b5fdd5``, recorded under ``runs/``.
 
 Findings of the first review
 ----------------------------
@@ -33,7 +34,8 @@ Findings of the first review
      - Top bench runs ``narrow`` (width 8, back-to-back input across
        line ends and into the flush) and ``width14``; the assertion in
        ``wmf_sram_2048x39``.
-     - covered, both runs pass and the assertion never fires
+     - covered, both runs pass and the assertion never fires in the
+       whole sign-off run
    * - R2
      - A configuration write held per frame lets one write land at each
        frame boundary, so a LUT reload takes 70 frames and ring reads
@@ -149,8 +151,9 @@ Findings of the first review
      - Each tile instance is loaded in the top's analysis with the power
        of the tile's own sign-off run on its workload, applied at its M6
        supply pins.
-     - The top's sign-off drop check (not yet run).
-     - not built
+     - The top's sign-off drop check.
+     - covered: the check loads each tile with 15.51 mW from the tile's
+       own run; VDD 1.82% and VSS 2.00% against 2.5%
    * - S3
      - The flow-in budget of 434 ps outside leaves 213 ps from the clock
        pin of the port flops, but the tree balanced to the tiles' inner
@@ -162,4 +165,6 @@ Findings of the first review
        integration notes publish the arrival at those flops per corner.
      - The clock tree stage's report of port-flop arrival, the arrival
        table of the integration notes, and the sign-off port budgets.
-     - built, but the port paths miss setup by 41 ps (pending)
+     - covered: in the whole sign-off run the port paths meet setup at SS
+       (+1.5 ps) and hold at FF (+4.2 ps), and the port flops lead the
+       mean by 29.5 ps at most, within the 33.35 ps allowed

@@ -39,7 +39,9 @@ The flow-in and refined-out budgets count from the clock's arrival at the
 port flops, which sit on an early branch of the block's tree. The source
 of flow-in has no pipeline stage of its own, so it must be clocked with
 the same arrival. The arrivals below come from the routed top of commit
-e8fc87c, with the flow's own extraction.
+c84fc2f, with the flow's own extraction; the sign-off's extraction of the
+same layout, in its whole run, put the mean at 488.0 ps (SS), 375.6 ps
+(TT) and 312.4 ps (FF).
 
 .. list-table::
    :header-rows: 1
@@ -48,16 +50,14 @@ e8fc87c, with the flow's own extraction.
      - SS (ps)
      - FF (ps)
    * - mean of the top's registers, to which the budgets count
-     - 483.6
-     - 311.1
+     - 486.4
+     - 310.2
    * - flow-in and refined-out port flops
-     - 451.9 to 495.5
-     - 290.9 to 317.1
+     - 460.3 to 489.9
+     - 291.8 to 311.3
    * - tiles' inner registers
-     - 509 to 519
-     - 314 to 322
-
-The typical corner has not been extracted yet.
+     - 498 to 517
+     - 320 to 328
 
 Resets
 ------

@@ -90,3 +90,68 @@ Each level's own record in this folder gives the paths and the causes.
      - 0
      - 2,937
      - ``wmf_top_signoff.txt``
+   * - top
+     - ee3ac67
+     - detailed route, port flops on leaves of their own beside their
+       neighbours
+     - -34.3 / -1,205
+     - -10.5
+     - none
+     - 0
+     - 2,785
+     - ``wmf_top_ports.rst``
+   * - top
+     - a2a8bab
+     - detailed route, GDS; early branch again, no hold cells in hold
+       repair
+     - +0.7 / 0
+     - +4.1
+     - none
+     - 0
+     - 3,006
+     - ``wmf_top_ports.rst``
+   * - top
+     - a2a8bab
+     - sign-off run of slack, clocks and electrical checks
+     - -3.9 / -12
+     - +5.7
+     - none
+     - 0
+     - 3,006
+     - ``wmf_top_ports.rst``
+   * - top
+     - 3f2192d
+     - sign-off run of slack
+     - -2.7 / -5
+     - +3.6
+     - none
+     - 0
+     - 3,006
+     - ``wmf_top_ports.rst``
+   * - top
+     - c84fc2f
+     - detailed route, GDS; flow-in leaves in RVT
+     - +3.5 / 0
+     - +1.9
+     - none
+     - 0
+     - 3,006
+     - ``wmf_top_ports.rst``
+   * - tile
+     - 6b5fdd5
+     - whole sign-off, SIGNOFF PASS
+     - +15.3 / 0
+     - +6.2
+     - none
+     - 0
+     - 4,143
+     - ``wmf_tile_signoff.txt``
+   * - top
+     - 6b5fdd5
+     - whole sign-off, SIGNOFF PASS
+     - +1.5 / 0
+     - +4.2
+     - none
+     - 0
+     - 3,008
+     - ``wmf_top_signoff.txt``

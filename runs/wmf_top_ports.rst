@@ -225,3 +225,71 @@ What followed
   picoseconds of each other is the open fix for both the port skew and
   the last picoseconds of setup.
 
+
+Port skew and the last picoseconds
+----------------------------------
+
+On ``3f2192d`` the flow-in port flops sat on eleven leaves of the tree,
+clocked within 6 ps of each other (455.6 to 461.9 ps at SS by the flow's
+extraction), and led the mean by 30.7 ps at SS and 20 ps at FF; the
+refined-out flops led by 0 to 4 ps. The sign-off run of slack on that
+layout read setup -2.7 ps on three flow-in paths and hold +3.6 ps.
+
+The routed-database stage now measures each port flop's lead on the mean
+at SS and swaps the leaf buffers of those that lead by more than a limit
+to the RVT cell of the same footprint, with no new wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit (ps)
+     - leaves swapped
+     - largest lead after, flow (ps)
+     - sign-off setup at SS / hold at FF (ps)
+     - sign-off port skew at SS (ps)
+   * - none (``3f2192d``)
+     - 0
+     - 30.7
+     - -2.7 / +3.6
+     - 34.2 (run of ``a2a8bab``, same tree)
+   * - 28
+     - 9
+     - 26.0
+     - -1.1 / +3.6
+     - passes
+   * - 22 (``c84fc2f``)
+     - 11
+     - 26.1
+     - +1.5 / +4.2
+     - 29.5
+
+With the limit at 28 ps the two leaves just under it kept their LVT cell,
+and the worst path moved to a flop on one of them (``pin_data[21]`` on
+``clkbuf_leaf_27_clk``). A further run barred RVT buffers from hold repair
+too (pads in LVT and SLVT only): the flow read +2.6 ps setup and +2.9 ps
+hold, no better than with the limit alone, with RVT down from 70.5% to
+56.5% of the cells. Not kept.
+
+Flat timing of the layout before the last change (limit 28), with the
+sign-off's parasitics of both levels, passed every boundary path with at
+least 77 ps and missed setup only on the flow-in port flops (-9.9 ps).
+In the flat netlist the port budgets count from a reference register
+chosen among all registers, the tiles' inner registers included, which
+are clocked later than the top's: the path report names
+``tile[10].u_tile/u_store.capture[0].pixels[152]``, clocked at 531.6 ps
+(late, SS) against 522.8 ps for the top-level run's reference, which is
+the 8.8 ps between the two results.
+
+Whole sign-off
+~~~~~~~~~~~~~~
+
+The whole ``signoff run signoff/wmf_top.toml -j 12 --record`` at commit
+``6b5fdd5`` (layout of ``c84fc2f``) ended SIGNOFF PASS: setup +1.5 ps at
+SS (``flow_in_data[0]`` into ``u_input.pin_data[0]``), hold +4.2 ps at FF
+(``flow_in_data[18]``), port skew 29.5 ps at SS, clock slew 28.0 ps at
+TT, drop 1.82% on VDD and 2.00% on VSS. ``make flat-timing`` with that
+run's parasitics and the tile's of the same commit: func SS -7.5 ps (TNS
+-54.3 ps) on the flow-in port flops only, for the reason above (the
+reference register is ``tile[11]``'s, at 530.7 ps); every path across the
+tile ports meets by 77 ps or more; func FF, shift SS and shift FF pass.
+

@@ -122,6 +122,12 @@ What failed and what we changed
 Open items
 ----------
 
+These were the open items of this run. Later runs closed the first: each
+SRAM clock pin now has a buffer of its own, the port flops keep their
+early branch, hold repair takes no hold cells, and a stage on the routed
+database repairs on extracted wiring; the whole sign-off run of commit
+``6b5fdd5`` passes (the top's port-path record).
+
 - Setup fails at SS on the port paths alone: 34 flow-in flops (worst
   -41.2 ps) and 7 refined-out data flops, TNS -419 ps. Hold repair at
   global route closed hold on the same flow-in paths by taking their
