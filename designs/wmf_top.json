@@ -69,6 +69,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
+      "+test=reset_test_mode",
       "+test=ring"
     ]
   },

@@ -1519,6 +1519,192 @@ module wmf_top_tb;
     run_case("defaults");
   endtask
 
+  // TEST MODE RESETS
+  // Pins are driven and read on falling clock edges, away from the flops.
+  // A count of n means the port changed on the n-th rising edge after the
+  // reset pin did.
+
+  // Both resets are held while test_mode changes.
+  task automatic enter_mode(input bit mode);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    drive_idle();
+    test_mode = mode;
+    fork
+      repeat (12) @(negedge clk);
+      repeat (6) @(negedge ring_clk);
+    join
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    registers_to_reset();
+    wait_core_out_of_reset();
+  endtask
+
+  // Edges from rst_n falling to the edge that clears flow_in_ready, and
+  // from rst_n rising to the edge that sets it again after the reset's
+  // commit
+  task automatic core_reset_edges(output int fall, output int rise);
+    int steady;
+
+    steady = 0;
+    for (int n = 0; n < 4000 && steady < 16; n++) begin
+      @(negedge clk);
+      steady = flow_in_ready === 1'b1 ? steady + 1 : 0;
+    end
+    if (steady < 16)
+      fail("flow_in_ready did not settle high before the core reset");
+
+    rst_n = 1'b0;
+    fall = 0;
+    do begin
+      @(negedge clk);
+      fall++;
+    end while (flow_in_ready !== 1'b0 && fall < 12);
+    repeat (12 - fall) @(negedge clk);
+
+    rst_n = 1'b1;
+    registers_to_reset();
+    rise = 0;
+    do begin
+      @(negedge clk);
+      rise++;
+    end while (flow_in_ready !== 1'b1 && rise < 4000);
+  endtask
+
+  // Edges from ring_rst_n falling in a reply to the edge that drops
+  // ring_out. RANGE_LUT[0] reads 63 at reset, so the reply ends in six
+  // ones, and the reset is first sampled on the second of them, with
+  // four more to come.
+  task automatic ring_reset_edges_in_reply(output int fall);
+    logic [11:0] head;
+    int          waited;
+
+    while (ring_lock)
+      @(negedge ring_clk);
+    ring_lock = 1'b1;
+    ring_send(1'b0, RANGE_LUT, 16'h0000);
+    ring_listening = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge ring_clk);
+      waited++;
+    end while (ring_out !== 1'b1 && waited < ring_reply_limit);
+    head[11] = ring_out;
+    for (int i = 10; i >= 0; i--) begin
+      @(posedge ring_clk);
+      head[i] = ring_out;
+    end
+    if (head !== 12'b1_0000000000_1)
+      fail($sformatf("reply to RANGE_LUT[0] starts %b, want 100000000001", head));
+
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    fall = 0;
+    do begin
+      @(negedge ring_clk);
+      fall++;
+    end while (ring_out === 1'b1 && fall < 6);
+    repeat (6 - fall) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_cycles(20);
+    ring_listening = 1'b0;
+    ring_lock = 1'b0;
+  endtask
+
+  // Earliest start bit, in edges from the first edge at which ring_rst_n
+  // is sampled high, of a read that gets its reply. Reading CONTROL keeps
+  // every bit after the start bit at 0, so a command whose start is missed
+  // gives nothing.
+  task automatic ring_release_edge(output int earliest);
+    logic [25:0] bits;
+    logic [15:0] value;
+    bit          replied;
+
+    bits = {2'b10, CONTROL, 16'h0000};
+    earliest = 1;
+    while (ring_lock)
+      @(negedge ring_clk);
+    ring_lock = 1'b1;
+    for (int start = -4; start <= 0; start++) begin
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      ring_cycles(6);
+      for (int n = 0; n < 26; n++) begin
+        @(negedge ring_clk);
+        ring_in = bits[25 - n];
+        if (n == -start)
+          ring_rst_n = 1'b1;
+      end
+      @(negedge ring_clk);
+      ring_in = 1'b0;
+      ring_receive(value, replied);
+      if (replied && value !== 16'h0000)
+        fail($sformatf("CONTROL read with its start %0d edges from the ring release returned %h",
+                       start, value));
+      if (replied && earliest > 0)
+        earliest = start;
+      else if (!replied && earliest <= 0)
+        fail($sformatf("ring read with its start %0d edges from the release got no reply, one at %0d did",
+                       start, earliest));
+      ring_cycles(4);
+    end
+    ring_lock = 1'b0;
+    if (earliest > 0)
+      fail("no ring read got a reply after the ring release");
+  endtask
+
+  // The same resets in func and with test_mode at 1 and scan_en at 0. The
+  // bypass takes the synchronizer's two edges off both sides of each reset,
+  // and everything behind the synchronizer is unchanged.
+  task automatic run_reset_test_mode();
+    int    core_fall [2];
+    int    core_rise [2];
+    int    ring_fall [2];
+    int    ring_start [2];
+    string mode_name [2] = '{"func", "test mode"};
+
+    for (int mode = 0; mode < 2; mode++) begin
+      if (mode == 1)
+        enter_mode(1'b1);
+      core_reset_edges(core_fall[mode], core_rise[mode]);
+      wait_core_out_of_reset();
+      ring_reset_edges_in_reply(ring_fall[mode]);
+      ring_release_edge(ring_start[mode]);
+      $display("%s: flow_in_ready cleared on edge %0d of rst_n low and set on edge %0d of rst_n high",
+               mode_name[mode], core_fall[mode], core_rise[mode]);
+      $display("%s: ring_out dropped on edge %0d of ring_rst_n low, first read received with its start at edge %0d",
+               mode_name[mode], ring_fall[mode], ring_start[mode]);
+    end
+
+    // The measures in func must be real ones
+    if (core_fall[0] >= 12)
+      fail("flow_in_ready stayed high through the core reset in func");
+    if (core_rise[0] >= 4000)
+      fail("flow_in_ready stayed low after the core reset in func");
+    if (ring_fall[0] >= 5)
+      fail("ring_out was not dropped by the ring reset in func before the reply ended");
+
+    if (core_fall[1] != core_fall[0] - 2)
+      fail($sformatf("test mode: flow_in_ready cleared on edge %0d of rst_n low, want %0d, two before func",
+                     core_fall[1], core_fall[0] - 2));
+    if (core_rise[1] != core_rise[0] - 2)
+      fail($sformatf("test mode: flow_in_ready set on edge %0d of rst_n high, want %0d, two before func",
+                     core_rise[1], core_rise[0] - 2));
+    if (ring_fall[1] != ring_fall[0] - 2)
+      fail($sformatf("test mode: ring_out dropped on edge %0d of ring_rst_n low, want %0d, two before func",
+                     ring_fall[1], ring_fall[0] - 2));
+    if (ring_start[1] != ring_start[0] - 2)
+      fail($sformatf("test mode: first read received with its start at edge %0d of the ring release, want %0d, two before func",
+                     ring_start[1], ring_start[0] - 2));
+
+    enter_mode(1'b0);
+    run_case("defaults");
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit;
@@ -1582,6 +1768,7 @@ module wmf_top_tb;
       "reset_core":   run_reset_core();
       "reset_ring":   run_reset_ring();
       "reset_both":   run_reset_both();
+      "reset_test_mode": run_reset_test_mode();
       "ring":         run_ring();
       default:        fail({"unknown test ", test_name});
     endcase
