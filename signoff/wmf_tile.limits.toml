@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline frozen at RTL freeze: die 76.572 x 76.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 5871.6

@@ -55,3 +55,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_mpx_per_s"
 min = 691.2
+
+# Outline frozen at RTL freeze: die 564.192 x 352.620 um
+[[goal]]
+figure = "die_area_um2"
+max = 198946
