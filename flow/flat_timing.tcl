@@ -42,9 +42,59 @@ if {$parasitics} {
   set ::clock_tree_built 1
 }
 
+# PORT BUDGET REFERENCE
+# The top-level run links each tile as a macro, so its port budgets count
+# from the register nearest the mean clock arrival of the top's own
+# registers. Linked flat, the tiles' registers would join that mean and move
+# the reference to a tile register about 8 ps later at SS, so the budgets
+# here are counted from the top's registers alone, as in the top-level run.
+proc top_register_arrival {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return [list -clock $clock] }
+  set head "($clock ^) r "
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[llength [split [get_full_name $pin] /]] != 2} continue
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+      error "flat timing: no $clock arrival at [get_full_name $pin]"
+    }
+    lappend found [list [expr {($early + $late) / 2}] [get_full_name $pin] $pin]
+  }
+  if {![llength $found]} { error "flat timing: no register of the top on $clock" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $found { lindex $item 0 }]] / [llength $found]}]
+  set ranked [lmap item $found { list [expr {abs([lindex $item 0] - $mean)}] {*}[lrange $item 1 2] }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin
+  puts [format "port budgets on %s from %s, %.1f ps from the mean of %d top registers" $clock $label $offset [llength $found]]
+  return [list -clock $clock -reference_pin $pin]
+}
+
 # CONSTRAINTS
+# The top's constraints, with the reference above, and a period scaled by
+# FLAT_PERIOD_SCALE where a run asks for it.
+set channel [open constraints/wmf_top.sdc]
+set constraints [read $channel]
+close $channel
+if {[regsub -all {\[at_mean_arrival (\w+)\]} $constraints {[top_register_arrival \1]} constraints] != 2} {
+  puts "flat timing: constraints/wmf_top.sdc no longer takes two port references from at_mean_arrival"
+  exit 1
+}
+if {[info exists ::env(FLAT_PERIOD_SCALE)]} {
+  set scale $::env(FLAT_PERIOD_SCALE)
+  if {[regsub {set core_period 667\n} $constraints "set core_period [expr {667 * $scale}]\n" constraints] != 1} {
+    puts "flat timing: no functional period of 667 ps in constraints/wmf_top.sdc"
+    exit 1
+  }
+  puts "functional period scaled by $scale"
+}
+set channel [open $reports/$name.sdc w]
+puts -nonewline $channel $constraints
+close $channel
 set ::SIGNOFF_MODE $mode
-read_sdc constraints/wmf_top.sdc
+read_sdc $reports/$name.sdc
 if {$parasitics} { report_parasitic_annotation }
 
 proc figure {command pattern} {
@@ -86,6 +136,32 @@ foreach {label pins} [list "into the tiles" $inputs "out of the tiles" $outputs]
       report_checks -through $pins -path_delay $delay -format full_clock_expanded -fields {fanout cap slew} -digits 1
     }
     puts $channel $text
+  }
+}
+
+# PATHS ACROSS THE TILE PORTS
+# Register to register only: ports reach the tiles too, through the scan chains.
+set top_registers {}
+foreach cell [all_registers -cells] {
+  if {[string first / [get_full_name $cell]] < 0} { lappend top_registers $cell }
+}
+proc boundary_slack {pins delay} {
+  global top_registers
+  if {[get_property [lindex $pins 0] direction] eq "input"} {
+    set ends [list -from $top_registers -through $pins]
+  } else {
+    set ends [list -through $pins -to $top_registers]
+  }
+  set paths [find_timing_paths {*}$ends -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} { error "flat timing: no $delay path through the tile ports" }
+  return [list [get_property [lindex $paths 0] slack] \
+    [get_full_name [get_property [lindex $paths 0] startpoint]] [get_full_name [get_property [lindex $paths 0] endpoint]]]
+}
+set boundary_lines {}
+foreach {label pins} [list "top to tile" $inputs "tile to top" $outputs] {
+  foreach {check delay} {setup max hold min} {
+    lassign [boundary_slack $pins $delay] slack from to
+    lappend boundary_lines [format "  %-11s %-5s %7.1f ps  %s -> %s" $label $check $slack $from $to]
   }
 }
 
@@ -151,6 +227,8 @@ close $channel
 puts "flat timing $mode $corner: [expr {$parasitics ? "routed, with parasitics" : "placed, no parasitics, ideal clocks"}]"
 puts [format "  setup WNS %8.1f ps, TNS %10.1f ps" $setup_wns $setup_tns]
 puts [format "  hold  WNS %8.1f ps, TNS %10.1f ps" $hold_wns $hold_tns]
+puts "  worst paths across the tile ports:"
+foreach line $boundary_lines { puts $line }
 puts "  clock arrival at the tile ports:"
 foreach line $skew_lines { puts $line }
 puts "  paths: $reports/$name.rpt"
