@@ -83,6 +83,13 @@ ci:
 	$(MAKE) vt
 
 # WHOLE SIGN-OFF
+# Empties build/, builds both levels to GDS, runs the sign-off command on
+# each and then the project's own checks, and prints one line for each
+# (build/whole_signoff/summary.txt). The flow keeps THREADS, so its figures
+# are those of CI; the command may take more jobs.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+
 signoff:
-	$(SIGNOFF) run signoff/wmf_tile.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/wmf_top.toml -j $(THREADS)
+	THREADS=$(THREADS) SIGNOFF="$(SIGNOFF)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	  MAKE="$(MAKE)" flow/whole_signoff.sh

@@ -84,6 +84,35 @@ foreach macro $macros {
   }
 }
 
+# CHANNELS BETWEEN TILES
+# The gap from each tile to its nearest neighbour east and north that
+# shares some of its rows or columns.
+set widest_channel 0.0
+if {[info exists MAX_TILE_CHANNEL]} {
+  set tiles [lmap inst $macros { if {[[$inst getMaster] getName] ne $TILE_MASTER} continue; $inst getBBox }]
+  if {[llength $tiles] < 2} { miss "[llength $tiles] tiles to measure channels between" }
+  foreach box $tiles {
+    set east {}
+    set north {}
+    foreach other $tiles {
+      if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] && [$other xMin] >= [$box xMax]} {
+        lappend east [microns [expr {[$other xMin] - [$box xMax]}]]
+      }
+      if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] && [$other yMin] >= [$box yMax]} {
+        lappend north [microns [expr {[$other yMin] - [$box yMax]}]]
+      }
+    }
+    foreach gaps [list $east $north] {
+      if {![llength $gaps]} continue
+      set gap [tcl::mathfunc::min {*}$gaps]
+      set widest_channel [expr {max($widest_channel, $gap)}]
+    }
+  }
+  if {$widest_channel > $MAX_TILE_CHANNEL + 1e-6} {
+    miss [format "a channel between tiles is %.3f um wide, over %.1f um" $widest_channel $MAX_TILE_CHANNEL]
+  }
+}
+
 # PIN SIDES
 set tolerance [expr {round(0.1 * $dbu)}]
 foreach bterm [$block getBTerms] {
@@ -242,8 +271,8 @@ if {$chained != $scan_flops} {
 }
 
 # RESULT
-puts [format "check_floorplan %s: utilization %.3f, aspect %.3f, %d macros, %d chains with %d flops" \
-  $design $utilization $aspect [llength $macros] $chains $chained]
+puts [format "check_floorplan %s: utilization %.3f, aspect %.3f, %d macros, widest tile channel %.2f um, %d chains with %d flops" \
+  $design $utilization $aspect [llength $macros] $widest_channel $chains $chained]
 foreach text $misses { puts "MISS $text" }
 if {[llength $misses]} {
   puts "check_floorplan $design: [llength $misses] misses"

@@ -32,6 +32,7 @@ set UTILIZATION_RANGE {0.01 0.04}
 set EDGE_MARGIN 5.0           ;# die edge to the tiles and the macro row
 set CORE_INSET 1.08           ;# die edge to the first row
 set TILE_CHANNEL 12.0         ;# between tile rows and between tile columns
+set MAX_TILE_CHANNEL 12.0     ;# the specification's limit, checked on the placed die
 set SRAM_CHANNEL 15.0         ;# shared pin channel of a macro pair
 set COLLECTOR_BAND 15.0       ;# east of the last tile column
 set BROADCAST_GAP 20.0        ;# least room between the macro row and the tiles
