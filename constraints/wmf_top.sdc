@@ -4,7 +4,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift}} {
+# Capture is the project's own check (flat timing); sign-off has func and shift.
+if {$mode ni {func shift capture}} {
     error "wmf_top.sdc: unknown mode $mode"
 }
 
@@ -39,10 +40,14 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     # The reset synchronizers are in use, not bypassed.
     set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$mode eq "shift"} {
     # Shift holds the scan enable high for the whole load, so every clock gate is open.
     set_case_analysis 1 [get_ports scan_en]
     # The tester holds test mode with the scan enable, bypassing the reset synchronizers.
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Capture takes D with the reset synchronizers still bypassed.
+    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 }
 

@@ -257,19 +257,41 @@ Clocks, resets and modes
      - port
      - ``func``
      - ``shift``
+     - capture
    * - ``clk``
      - ``clk``
      - 0.667 ns
      - 10 ns
+     - 10 ns, one pulse
    * - ``ring_clk``
      - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
+     - 10 ns, one pulse
 
 The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and
 ``shift`` (both 1). Timing is closed at SS 0.63 V 100 C for setup and at
 SS and FF for hold, with 20 ps setup and 8 ps hold uncertainty and 5%
 OCV.
+
+Scan capture is the state between loads, with ``test_mode`` = 1 and
+``scan_en`` = 0. The patterns are stuck-at patterns, so capture is not at
+speed:
+
+- The tester gives one capture pulse on the shift clocks' 10 ns timing.
+  A pattern pulses ``clk`` or ``ring_clk``, never both, so that no path
+  between the two domains launches and captures on the same pulse. The
+  ring crossing's hold, which no mode checks, is then never relied on.
+- The reset synchronizers stay bypassed, so ``rst_n`` and ``ring_rst_n``
+  act on the registers behind them in the capture cycle. The tester holds
+  both high through shift and may pulse them low in capture to test the
+  reset logic.
+- The clock gates follow their enables, as in ``func``.
+
+Capture is therefore timed as its own case in the project's flat timing
+check, at 10 ns with the ``func`` budgets, for setup at SS and hold at SS
+and FF. It adds to ``func`` only the paths from the reset pins through
+the bypass, and sign-off's two modes do not time those.
 
 The two clocks meet only in the ring's command crossing. The ring side
 holds the command in flops and raises a request level. The core
