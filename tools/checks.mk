@@ -96,11 +96,12 @@ vt-top:
 
 # FLAT TIMING
 # One session for each mode and corner, each linking every tile instance to
-# the tile's netlist and its parasitics. All four run before the verdict.
+# the tile's netlist and its parasitics. All six run before the verdict;
+# capture is timed here alone.
 # Argument: none for a run without parasitics.
 define flat_runs
 	@status=0; \
-	for run in func:SS func:FF shift:SS shift:FF; do \
+	for run in func:SS func:FF shift:SS shift:FF capture:SS capture:FF; do \
 	  mode=$${run%:*}; corner=$${run#*:}; code=0; \
 	  MODE=$$mode CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(if $(1),PARASITICS=none,TOP_SPEF=$(FLAT_SPEF_TOP)/$$corner.spef TILE_SPEF=$(FLAT_SPEF_TILE)/$$corner.spef) \
