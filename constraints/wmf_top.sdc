@@ -47,9 +47,13 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set data_inputs [get_ports {rst_n flow_in_valid flow_in_data[*] refined_out_ready ring_rst_n ring_in scan_in[*]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+# Timing views are written without the drivers, because the model would
+# count the clock driver's delay into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set data_inputs [get_ports {rst_n flow_in_valid flow_in_data[*] refined_out_ready ring_rst_n ring_in scan_in[*]}]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
