@@ -85,8 +85,12 @@ class Module:
                     self.drivers[net] = ("cell", name, pin)
 
 
-def trace(module, chain, macros):
-    """Flops from scan_in[chain] to scan_out[chain], and whether the chain inverts."""
+def trace(module, chain, macros, order=None):
+    """Flops from scan_in[chain] to scan_out[chain], and whether the chain inverts.
+
+    With a list as order, every flop, lockup latch, inverter and macro chain
+    met is added to it as (kind, instance, cell, detail), from scan_out back.
+    """
     net = f"scan_out[{chain}]"
     length, invert, seen = 0, 0, set()
     while net != f"scan_in[{chain}]":
@@ -104,19 +108,26 @@ def trace(module, chain, macros):
             length += inner_length
             invert ^= inner_invert
             net = connections[f"scan_in[{index}]"]
+            step = ("macro", name, cell, index)
         elif "SI" in connections:
             length += 1
             invert ^= pin == "QN"
             net = connections["SI"]
+            step = ("flop", name, cell, pin)
         elif cell.startswith(("DLL", "DHL")):
             net = connections["D"]    # lockup latch, no cycle of its own
+            step = ("latch", name, cell, "Q")
         elif cell.startswith(("BUF", "HB")):
             net = connections["A"]
+            step = None
         elif cell.startswith("INV"):
             invert ^= 1
             net = connections["A"]
+            step = ("inverter", name, cell, "Y")
         else:
             raise SystemExit(f"chains: {module.name} chain {chain} meets {cell} {name}")
+        if order is not None and step:
+            order.append(step)
     return length, invert
 
 
@@ -129,32 +140,45 @@ def load(path, top):
     return Module(top, match.group(1))
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("netlist")
-parser.add_argument("--top", required=True)
-parser.add_argument("--macro", action="append", default=[], help="NAME=NETLIST")
-parser.add_argument("--plusargs", required=True)
-args = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--macro", action="append", default=[], help="NAME=NETLIST")
+    parser.add_argument("--plusargs", required=True)
+    args = parser.parse_args()
 
-macros = {}
-for item in args.macro:
-    name, path = item.split("=", 1)
+    macros = {}
+    for item in args.macro:
+        name, path = item.split("=", 1)
+        macros[name] = load_macro(path, name)
+
+    design = load(args.netlist, args.top)
+    design.link(macros)
+    count = chain_count(design)
+    with open(args.plusargs, "w") as channel:
+        channel.write(f"+chains={count}\n")
+        for chain in range(count):
+            length, invert = trace(design, chain, macros)
+            print(f"{args.top} chain {chain}: {length} flops, {'inverting' if invert else 'not inverting'}")
+            channel.write(f"+length_{chain}={length}\n+invert_{chain}={invert}\n")
+
+
+def chain_count(module):
+    count = len([port for port in module.ports if port.startswith("scan_out[")])
+    if count == 0:
+        raise SystemExit(f"chains: {module.name} has no scan_out port")
+    return count
+
+
+def load_macro(path, name):
     macro = load(path, name)
     macro.link({})
-    count = len([port for port in macro.ports if port.startswith("scan_out[")])
-    macro.chains = [trace(macro, chain, {}) for chain in range(count)]
+    macro.chains = [trace(macro, chain, {}) for chain in range(chain_count(macro))]
     for chain, (length, invert) in enumerate(macro.chains):
         print(f"{name} chain {chain}: {length} flops, {'inverting' if invert else 'not inverting'}")
-    macros[name] = macro
+    return macro
 
-design = load(args.netlist, args.top)
-design.link(macros)
-count = len([port for port in design.ports if port.startswith("scan_out[")])
-if count == 0:
-    raise SystemExit(f"chains: {args.top} has no scan_out port")
-with open(args.plusargs, "w") as channel:
-    channel.write(f"+chains={count}\n")
-    for chain in range(count):
-        length, invert = trace(design, chain, macros)
-        print(f"{args.top} chain {chain}: {length} flops, {'inverting' if invert else 'not inverting'}")
-        channel.write(f"+length_{chain}={length}\n+invert_{chain}={invert}\n")
+
+if __name__ == "__main__":
+    main()
