@@ -1,0 +1,108 @@
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+
+LEVELS = ("wmf_tile", "wmf_top")
+# The router's extraction has one RC model, which every timing corner uses.
+SPEF_CORNER = "RC model 0 of rcx_patterns.rules, for SS, TT and FF"
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as channel:
+        for block in iter(lambda: channel.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def describe(level, name):
+    """View and corner or mode of a hand-off file."""
+    patterns = [
+        (r"final\.gds", "gds", "-"),
+        (rf"{level}\.lef", "lef", "-"),
+        (rf"{level}_(ss|tt|ff)\.lib", "liberty", None),
+        (r"final\.v", "netlist", "-"),
+        (r"final\.spef", "spef", "RC model 0"),
+        (rf"{level}_(func|shift)\.sdc", "sdc", None),
+        (rf"{level}\.scan", "scan", "shift, capture"),
+    ]
+    for pattern, view, detail in patterns:
+        match = re.fullmatch(pattern, name)
+        if match:
+            if detail is None:
+                detail = match.group(1).upper() if view == "liberty" else match.group(1)
+            return view, detail
+    raise SystemExit(f"manifest: {level}/{name} is no hand-off view")
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    changes = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
+    return head + ("-dirty" if changes.strip() else "")
+
+
+def write(folder, released):
+    revision = commit()
+    short = revision[:12] + ("-dirty" if revision.endswith("-dirty") else "")
+    rows = []
+    for level in LEVELS:
+        names = sorted(os.listdir(os.path.join(folder, level)))
+        if not names:
+            raise SystemExit(f"manifest: {folder}/{level} is empty")
+        for name in names:
+            path = os.path.join(folder, level, name)
+            view, detail = describe(level, name)
+            rows.append((level, view, detail, str(os.path.getsize(path)), sha256(path), f"{level}/{name}"))
+    lines = [
+        "Gopak-WMF hand-off views",
+        "",
+        f"commit {revision}",
+        f"spef {SPEF_CORNER}",
+        "",
+        "Made from the released databases:",
+    ]
+    for path in released:
+        lines.append(f"  {sha256(path)}  {path}")
+    row = "{:<9} {:<8} {:<15} {:>11} {:<64} {:<18} {}"
+    lines += ["", row.format("level", "view", "corner/mode", "bytes", "sha256", "commit", "file")]
+    for level, view, detail, size, digest, path in rows:
+        lines.append(row.format(level, view, detail, size, digest, short, path))
+    with open(os.path.join(folder, "MANIFEST.txt"), "w") as channel:
+        channel.write("\n".join(lines) + "\n")
+    print(f"manifest: {len(rows)} files, commit {revision}")
+
+
+def verify(folder):
+    """Sums of every listed file against the file, and no file left out."""
+    with open(os.path.join(folder, "MANIFEST.txt")) as channel:
+        listed = {}
+        for line in channel:
+            words = line.split()
+            if len(words) >= 7 and words[0] in LEVELS:
+                listed[words[-1]] = (int(words[-4]), words[-3])
+    present = {f"{level}/{name}" for level in LEVELS for name in os.listdir(os.path.join(folder, level))}
+    faults = [f"{path} is not listed" for path in sorted(present - set(listed))]
+    faults += [f"{path} is missing" for path in sorted(set(listed) - present)]
+    for path in sorted(set(listed) & present):
+        size, digest = listed[path]
+        full = os.path.join(folder, path)
+        if os.path.getsize(full) != size or sha256(full) != digest:
+            faults.append(f"{path} differs from its entry")
+    verdict = "FAIL" if faults or not listed else "PASS"
+    print(f"handoff-check {verdict} manifest MANIFEST.txt: {len(listed)} files listed")
+    for fault in faults:
+        print(f"  {fault}")
+    return not faults and listed
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("folder")
+parser.add_argument("--released", nargs="*", default=[])
+parser.add_argument("--verify", action="store_true")
+args = parser.parse_args()
+if args.verify:
+    sys.exit(0 if verify(args.folder) else 1)
+write(args.folder, args.released)
