@@ -13,6 +13,7 @@ include tools/flow_top.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 # REFERENCE MODEL AND CASES
 model-test:

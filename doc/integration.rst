@@ -11,13 +11,56 @@ clock, feed and test the block.
 Hand-off views
 --------------
 
-The hand-off set is the GDS, the abstract (LEF), timing views at SS, TT
-and FF, the netlist with its parasitics, the constraints and the scan
-chain definition. They are written from the routed database, which the
-flow does not reach yet, so none exists at present. No view is ever
-committed. The line-buffer SRAMs have a typical-only timing view, so the
-SRAM paths in the slow and fast views are derated by 10% and remain
-estimates.
+``make handoff`` writes the hand-off set of both levels into
+``build/handoff/`` from the released routed databases, and ends with
+``make handoff-check``, which reads every view back. Neither target runs
+the flow, and both stop if a final database is missing. No view is ever
+committed. ``MANIFEST.txt`` lists each file with its level, corner or
+mode, size, sha256 and the commit it was written at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``wmf_tile/`` and ``wmf_top/``
+     - contents
+   * - layout
+     - ``final.gds``
+     - the top holds the tile's own layout at each of its twelve places;
+       the SRAMs are empty outlines, since the kit has no layout of them
+   * - abstract
+     - ``LEVEL.lef``
+     - outline, pins on their edges, obstructions over every layer in use,
+       and ``VDD`` and ``VSS`` on the supply layer (M6 tile, M9 top)
+   * - timing
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - one corner a session, from the constraints without port drivers
+   * - netlist
+     - ``final.v``
+     - routed, with fill and tap cells
+   * - parasitics
+     - ``final.spef``
+     - the router's extraction, one RC corner for SS, TT and FF
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - plain SDC in ps and fF, each exception with its reason
+   * - scan
+     - ``LEVEL.scan``
+     - each chain's ports, length, clocks, lockup latches and cells
+
+We note the following for the SoC team:
+
+- The port budgets count from a reference pin, the register of the block
+  nearest the mean arrival of its clock at SS and at FF. Each SDC names
+  that pin.
+- The SPEF is the only extraction model of the kit's rules, so it serves
+  every timing corner.
+- The timing views leave out exceptions with ``-to`` or ``-through``. At
+  the top these are the bounds between ``clk`` and ``ring_clk``, which act
+  inside the block only.
+- The line-buffer SRAMs have a typical-only timing view, so the SRAM
+  paths in the slow and fast views are derated by 10% and remain
+  estimates.
 
 Clocks
 ------
@@ -89,6 +132,26 @@ the six chains of three tiles and then through a quarter of the top's own
 flops. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high.
 ``test_mode`` bypasses both reset synchronizers, so the tester controls
 reset directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+   * - shift
+     - 1
+     - 1
+   * - capture
+     - 0
+     - 1
+   * - function
+     - 0
+     - 0
+
+Chain 0 of the top ends in the ring's flops on ``ring_clk``, behind a
+lockup latch, so both clocks must be pulsed in shift. The scan files give
+the order of every chain from ``scan_in`` to ``scan_out``.
 
 Power
 -----
