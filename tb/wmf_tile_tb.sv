@@ -59,6 +59,7 @@ module wmf_tile_tb;
   string  test_name;
   int     seed;
   int     errors = 0;
+  int     planted_error = -1;            // result checked against a wrong bit 0
   longint cycle = 0;
 
   task automatic fail(input string message);
@@ -219,6 +220,8 @@ module wmf_tile_tb;
         else begin
           logic [28:0] want;
           want = expected.pop_front();
+          if (results_seen == planted_error)
+            want[0] = ~want[0];
           if (res_data !== want)
             fail($sformatf("%s result %0d: got index %0d vy %h vx %h, want index %0d vy %h vx %h",
                            case_name, results_seen, res_data[28:24], res_data[23:12], res_data[11:0],
@@ -514,7 +517,7 @@ module wmf_tile_tb;
       @(posedge clk);
     $display("ERROR watchdog: run did not end within %0d cycles", limit);
     $display("BENCH FAIL");
-    $finish;
+    $fatal(1, "watchdog");
   end
 
   // MAIN
@@ -523,6 +526,7 @@ module wmf_tile_tb;
       test_name = "stream";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("plant_error=%d", planted_error));
     void'($urandom(seed));
     $display("wmf_tile_tb: test %s, seed %0d", test_name, seed);
 
@@ -555,8 +559,10 @@ module wmf_tile_tb;
     $display("%0d results checked, %0d errors", results_seen, errors);
     if (errors == 0)
       $display("BENCH PASS");
-    else
+    else begin
       $display("BENCH FAIL");
+      $fatal(1, "%0d errors", errors);
+    end
     $finish;
   end
 

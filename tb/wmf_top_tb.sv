@@ -63,6 +63,7 @@ module wmf_top_tb;
   string  test_name;
   int     seed;
   int     errors = 0;
+  int     planted_error = -1;            // result checked against a wrong bit 0
   longint cycle = 0;
   longint ring_cycle = 0;
 
@@ -547,6 +548,10 @@ module wmf_top_tb;
       else begin
         want = expected.pop_front();
         other = alternative.pop_front();
+        if (results_checked == planted_error) begin
+          want[0] = ~want[0];
+          other[0] = ~other[0];
+        end
         if (want == other) begin
           if (refined_out_data !== want)
             fail($sformatf("%s result %0d: got %h, want %h", case_name, results_checked,
@@ -1714,7 +1719,7 @@ module wmf_top_tb;
       @(posedge clk);
     $display("ERROR watchdog: run did not end within %0d cycles", limit);
     $display("BENCH FAIL");
-    $finish;
+    $fatal(1, "watchdog");
   end
 
   // MAIN
@@ -1723,6 +1728,7 @@ module wmf_top_tb;
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("plant_error=%d", planted_error));
     void'($urandom(seed));
     $display("wmf_top_tb: test %s, seed %0d", test_name, seed);
     registers_to_reset();
@@ -1781,8 +1787,10 @@ module wmf_top_tb;
     $display("%0d results checked, %0d errors", results_checked, errors);
     if (errors == 0)
       $display("BENCH PASS");
-    else
+    else begin
       $display("BENCH FAIL");
+      $fatal(1, "%0d errors", errors);
+    end
     $finish;
   end
 
