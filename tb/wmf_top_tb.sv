@@ -505,8 +505,8 @@ module wmf_top_tb;
   end
 
   task automatic watch_ports();
-    // Refined-out holds its offer
-    if (!core_quiet && last_out_valid === 1'b1 && !last_out_ready) begin
+    // Refined-out holds its offer, unless a core reset drops it
+    if (rst_n === 1'b1 && !core_quiet && last_out_valid === 1'b1 && !last_out_ready) begin
       if (refined_out_valid !== 1'b1)
         fail("refined_out_valid fell before the result was taken");
       else if (refined_out_data !== last_out_data)
@@ -1580,6 +1580,68 @@ module wmf_top_tb;
     end while (flow_in_ready !== 1'b1 && rise < 4000);
   endtask
 
+  // Edges from rst_n falling, with results waiting on refined-out and in
+  // the collector behind it, to the edge that drops refined_out_valid. The
+  // reset drops them all, so the port stays low through the reset and after
+  // it while no pixel is offered. With shift set, scan_en is raised while
+  // the results wait and lowered again before the release.
+  task automatic result_reset_edges(input bit shift, output int fall);
+    int high;
+
+    load_case("defaults");
+    configure(0);
+    sink_hold = 1'b1;
+    fork
+      begin
+        send_frame(0);
+        drive_idle();
+        forever
+          @(posedge clk);
+      end
+      begin
+        do
+          @(negedge clk);
+        while (refined_out_valid !== 1'b1);
+        repeat (40) @(negedge clk);
+      end
+    join_any
+    disable fork;
+    drive_idle();
+    scan_en = shift;
+    @(negedge clk);
+    if (refined_out_valid !== 1'b1)
+      fail("no result waiting on refined-out when the core reset was asserted");
+
+    rst_n = 1'b0;
+    fall = 0;
+    do begin
+      @(negedge clk);
+      fall++;
+    end while (refined_out_valid !== 1'b0 && fall < 12);
+    for (int n = fall; n < 12; n++) begin
+      if (refined_out_valid !== 1'b0 || flow_in_ready !== 1'b0)
+        fail($sformatf("refined_out_valid %b, flow_in_ready %b on edge %0d of rst_n low",
+                       refined_out_valid, flow_in_ready, n));
+      @(negedge clk);
+    end
+    scan_en = 1'b0;
+
+    rst_n = 1'b1;
+    registers_to_reset();
+    sink_hold = 1'b0;
+    high = 0;
+    for (int n = 1; n <= 300; n++) begin
+      @(negedge clk);
+      if (refined_out_valid !== 1'b0 && high == 0)
+        high = n;
+    end
+    if (high > 0)
+      fail($sformatf("refined_out_valid high on edge %0d of rst_n high, with no pixel taken since the reset",
+                     high));
+    if (flow_in_ready !== 1'b1)
+      fail("flow_in_ready still low 300 edges after the core reset");
+  endtask
+
   // Edges from ring_rst_n falling in a reply to the edge that drops
   // ring_out. RANGE_LUT[0] reads 63 at reset, so the reply ends in six
   // ones, and the reset is first sampled on the second of them, with
@@ -1668,6 +1730,8 @@ module wmf_top_tb;
   task automatic run_reset_test_mode();
     int    core_fall [2];
     int    core_rise [2];
+    int    result_fall [2];
+    int    shift_fall;
     int    ring_fall [2];
     int    ring_start [2];
     string mode_name [2] = '{"func", "test mode"};
@@ -1677,6 +1741,8 @@ module wmf_top_tb;
         enter_mode(1'b1);
       core_reset_edges(core_fall[mode], core_rise[mode]);
       wait_core_out_of_reset();
+      result_reset_edges(1'b0, result_fall[mode]);
+      $display("%s: refined_out_valid cleared on edge %0d of rst_n low", mode_name[mode], result_fall[mode]);
       ring_reset_edges_in_reply(ring_fall[mode]);
       ring_release_edge(ring_start[mode]);
       $display("%s: flow_in_ready cleared on edge %0d of rst_n low and set on edge %0d of rst_n high",
@@ -1705,6 +1771,18 @@ module wmf_top_tb;
     if (ring_start[1] != ring_start[0] - 2)
       fail($sformatf("test mode: first read received with its start at edge %0d of the ring release, want %0d, two before func",
                      ring_start[1], ring_start[0] - 2));
+
+    // Shift: scan_en joins test_mode while the result waits
+    result_reset_edges(1'b1, shift_fall);
+    $display("shift: refined_out_valid cleared on edge %0d of rst_n low", shift_fall);
+    if (result_fall[0] >= 12)
+      fail("refined_out_valid stayed high through the core reset in func");
+    if (result_fall[1] != result_fall[0] - 2)
+      fail($sformatf("test mode: refined_out_valid cleared on edge %0d of rst_n low, want %0d, two before func",
+                     result_fall[1], result_fall[0] - 2));
+    if (shift_fall != result_fall[1])
+      fail($sformatf("shift: refined_out_valid cleared on edge %0d of rst_n low, want %0d as in test mode",
+                     shift_fall, result_fall[1]));
 
     enter_mode(1'b0);
     run_case("defaults");
