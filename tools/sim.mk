@@ -9,6 +9,7 @@ SIM_SEED     ?= 1
 SIM_THREADS  ?= 4
 SIM_PERIOD   ?= 0.667
 SIM_STARTS   ?= 3 17 41
+SIM_PLUSARGS ?=
 
 POPPY        ?= poppy
 VERILATOR    ?= verilator
@@ -40,18 +41,20 @@ $(SIM_OUT)/%.f: $(PROJECT_ROOT)/designs/%.json
 	cd $(SIM_ROOT) && $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(sys.argv[2:] + d["files"] + d["bench"]["files"]))' designs/$*.json $(SIM_MODELS) > $@
 
 # One run: DESIGN, BENCH, TEST and COMMAND come from the caller. A run
-# passes when its last bench line is BENCH PASS and no line reports a fault.
+# passes when the simulator exits 0, its last bench line is BENCH PASS and
+# no line reports a fault. SIM_PLUSARGS goes to every run, for example
+# +plant_error=3 to see a run fail.
 define sim_run
 	@mkdir -p $(SIM_OUT)/log
 	@cd $(SIM_ROOT) && start=$$(date +%s.%N) && \
-	  { $(2) > $(SIM_OUT)/log/$(1).log 2>&1; code=$$?; } ; \
+	  { $(2) $(SIM_PLUSARGS) > $(SIM_OUT)/log/$(1).log 2>&1; code=$$?; } ; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }") ; \
 	  last=$$(grep -v '^- ' $(SIM_OUT)/log/$(1).log | grep -v '^\s*$$' | tail -n 1) ; \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
 	     ! grep -q -e 'BENCH FAIL' -e '^ERROR' -e '%Error' $(SIM_OUT)/log/$(1).log ; then \
 	    printf 'PASS %-34s %6.1f s\n' $(1) $$seconds | tee -a $(SIM_OUT)/summary.txt ; \
 	  else \
-	    printf 'FAIL %-34s %6.1f s  (%s)\n' $(1) $$seconds $(SIM_OUT)/log/$(1).log | tee -a $(SIM_OUT)/summary.txt ; \
+	    printf 'FAIL %-34s %6.1f s  exit %d  (%s)\n' $(1) $$seconds $$code $(SIM_OUT)/log/$(1).log | tee -a $(SIM_OUT)/summary.txt ; \
 	    exit 1 ; \
 	  fi
 endef
