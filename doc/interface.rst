@@ -371,12 +371,22 @@ A core reset drops every pixel of the frame in progress, every result not
 yet sent and every pending transfer to the tiles, and returns the
 registers of record to their reset values. Transfers taken on flow-in
 before ``flow_in_ready`` falls are dropped with the frame. No transfer is
-taken on either port while the core logic is in reset, and the first
-transfer can be taken in the second cycle after the release reaches the
-port flops. The ring domain goes on. A ring command waiting for the core
+taken on either port while the core logic is in reset. On refined-out
+the first transfer can be taken in the second cycle after the release
+reaches the port flops. A core reset also asks for a commit, so
+``flow_in_ready`` stays low until the commit's copy to the tiles has
+ended (75 cycles in the top bench's reset runs), and the first flow-in
+transfer is taken in the first cycle in which it is high. The ring domain
+goes on. A ring command waiting for the core
 is executed after the core reset ends, against the reset values. One
 whose execution the reset interrupted is executed again, and its reply
 gives the value read the second time.
+
+With ``test_mode`` at 1 the synchronizers are bypassed, so the port flops
+and the logic behind them take a reset from the pin two ``clk`` edges
+sooner than in ``func``. With ``scan_en`` at 1 every register shifts
+instead, no reset acts and the ports carry scan data only. The reset
+behaviour of this section holds with ``scan_en`` at 0.
 
 At power-up the ring's flops hold no defined value until ``ring_rst_n``
 has acted, and the core could take a stray request from them. The ring
