@@ -384,8 +384,9 @@ gives the value read the second time.
 
 With ``test_mode`` at 1 the synchronizers are bypassed, so the port flops
 and the logic behind them take a reset from the pin two ``clk`` edges
-sooner than in ``func``. With ``scan_en`` at 1 every register shifts
-instead, no reset acts and the ports carry scan data only. The reset
+sooner than in ``func``. With ``scan_en`` at 1 the scan flops of the
+routed netlist shift instead, so no reset acts there and the ports carry
+scan data only (the RTL has no chains and still resets). The reset
 behaviour of this section holds with ``scan_en`` at 0.
 
 At power-up the ring's flops hold no defined value until ``ring_rst_n``
