@@ -53,3 +53,12 @@ set SYNC_FIRST_STAGES {*stage1*}
 # PLACEMENT
 set PLACE_DENSITY 0.70
 set SETUP_MARGIN 0
+
+# VT RECOVERY
+# On the routed database, with the margins of the routing stage.
+set VT_INPUT 7_route
+set VT_STEPS {SL L L R}
+set VT_SETUP_MARGIN 5
+set VT_HOLD_MARGIN 5
+set VT_BATCHES {200 20 1}
+set VT_READ_CONSTRAINTS_AGAIN 0

@@ -1,5 +1,5 @@
 source flow/common/corners.tcl
-load_stage 7_eco
+load_stage 8_vt
 free_scan_enable
 
 # FILLER CELLS

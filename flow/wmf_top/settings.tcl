@@ -109,3 +109,12 @@ set PLACE_DENSITY 0.55
 set PORT_BUFFER BUFx4_ASAP7_75t_R
 set MAX_WIRE_LENGTH 60         ;# longest unbuffered wire, um
 set SETUP_MARGIN 0
+
+# VT RECOVERY
+# On the database of the ECO stage, with its margins.
+set VT_INPUT 7_eco
+set VT_STEPS {SL L L R}
+set VT_SETUP_MARGIN 5
+set VT_HOLD_MARGIN 1.5
+set VT_BATCHES {200 20 1 1}
+set VT_READ_CONSTRAINTS_AGAIN 1
