@@ -30,7 +30,7 @@ define logged
 	@$(1) > $(TILE_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TILE_BUILD)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: FORCE tile-synth tile-place tile-cts tile-route tile-final tile-views tile-check tile-early
+.PHONY: FORCE tile-synth tile-place tile-cts tile-route tile-vt tile-final tile-views tile-check tile-early
 FORCE:
 
 # SYNTHESIS
@@ -105,10 +105,22 @@ $(TILE_BUILD)/7_route.odb: $(TILE_BUILD)/stamps/7_route
 	$(call logged,$(TILE_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TILE)/route.tcl,7_route)
 	@cat $(TILE_BUILD)/reports/7_groute_repaired_summary.txt
 
+# THRESHOLD RECOVERY
+# Cells with room at SS go up in threshold on the routed database.
+TILE_VT_IN := $(TILE_BUILD)/7_route.odb flow/common/vt_recover.tcl flow/common/corners.tcl tools/pnr_hooks.tcl \
+  flow/common/report_timing.tcl $(TILE_COMMON)
+
+$(TILE_BUILD)/stamps/8_vt: $(TILE_VT_IN) FORCE
+	$(call content_stamp,$(TILE_VT_IN))
+
+$(TILE_BUILD)/8_vt.odb: $(TILE_BUILD)/stamps/8_vt
+	$(call logged,$(TILE_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/common/vt_recover.tcl,8_vt)
+	@grep -h -E "^vt (before|after|swaps)" $(TILE_BUILD)/logs/8_vt.log
+
 # FINAL DATABASE AND GDS
 # KLayout merges the cells' GDS, and OpenROAD draws the picture from the DEF.
 TILE_FINAL := $(foreach file,final.odb final.def final.v final.spef final.gds final.png,$(TILE_BUILD)/$(file))
-TILE_FINAL_IN := $(TILE_BUILD)/7_route.odb flow/$(TILE)/finish.tcl flow/common/corners.tcl tools/pnr_hooks.tcl \
+TILE_FINAL_IN := $(TILE_BUILD)/8_vt.odb flow/$(TILE)/finish.tcl flow/common/corners.tcl tools/pnr_hooks.tcl \
   flow/common/report_timing.tcl flow/common/merge_gds.py flow/common/picture.tcl $(TILE_COMMON)
 
 $(TILE_BUILD)/stamps/final: $(TILE_FINAL_IN) FORCE
@@ -149,5 +161,6 @@ tile-synth: $(TILE_BUILD)/1_synth.v
 tile-place: $(TILE_BUILD)/5_place.def
 tile-cts: $(TILE_BUILD)/6_cts.odb
 tile-route: $(TILE_BUILD)/7_route.odb
+tile-vt: $(TILE_BUILD)/8_vt.odb
 tile-final: $(TILE_FINAL)
 tile-views: $(TILE_VIEWS)

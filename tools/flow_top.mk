@@ -30,7 +30,7 @@ define top_logged
 	@$(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: FORCE top-synth top-place top-cts top-route top-eco top-final top-early
+.PHONY: FORCE top-synth top-place top-cts top-route top-eco top-vt top-final top-early
 FORCE:
 
 # SYNTHESIS
@@ -117,11 +117,22 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/stamps/7_eco
 	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TOP)/eco.tcl,7_eco)
 	@grep -h -e "^before" -e "^after" -e "^cells added" $(TOP_BUILD)/logs/7_eco.log
 
+# THRESHOLD RECOVERY
+# Cells with room at SS go up in threshold after the ECO stage.
+TOP_VT_IN := $(TOP_BUILD)/7_eco.odb flow/common/vt_recover.tcl $(TOP_LAYOUT_COMMON)
+
+$(TOP_BUILD)/stamps/8_vt: $(TOP_VT_IN) FORCE
+	$(call top_stamp,$(TOP_VT_IN))
+
+$(TOP_BUILD)/8_vt.odb: $(TOP_BUILD)/stamps/8_vt
+	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/common/vt_recover.tcl,8_vt)
+	@grep -h -E "^vt (before|after|swaps)" $(TOP_BUILD)/logs/8_vt.log
+
 # FINAL DATABASE AND GDS
 # KLayout merges the cells' and the tile's GDS, and OpenROAD draws the
 # picture from the DEF. The small copy is the one kept in runs/.
 TOP_FINAL := $(foreach file,final.odb final.def final.v final.spef final.gds final.png,$(TOP_BUILD)/$(file))
-TOP_FINAL_IN := $(TOP_BUILD)/7_eco.odb flow/$(TOP)/finish.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/clock_arrival.tcl \
+TOP_FINAL_IN := $(TOP_BUILD)/8_vt.odb flow/$(TOP)/finish.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/clock_arrival.tcl \
   flow/$(TOP)/merge_gds.py flow/common/picture.tcl build/wmf_tile/final.gds $(TOP_LAYOUT_COMMON)
 
 $(TOP_BUILD)/stamps/final: $(TOP_FINAL_IN) FORCE
@@ -150,4 +161,5 @@ top-place: $(TOP_BUILD)/5_place.def
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-eco: $(TOP_BUILD)/7_eco.odb
+top-vt: $(TOP_BUILD)/8_vt.odb
 top-final: $(TOP_FINAL)
