@@ -75,24 +75,43 @@ scan-top: $(SCAN_MODELS)
 	  $(abspath tests/scan/scan_tb.sv),+define+SCAN_TOP)
 
 # THRESHOLD MIX AND LEAKAGE
-# Arguments: design, macro Liberty files. The routed database is taken if it
-# is newer than the placed one.
-define vt_run
-	@database=build/$(1)/5_place.odb; \
-	if [ -f build/$(1)/final.odb ] && [ ! build/$(1)/5_place.odb -nt build/$(1)/final.odb ]; then database=build/$(1)/final.odb; fi; \
-	mkdir -p $(CHECKS_DIR)/vt; \
-	DESIGN=$(1) DATABASE=$$database MACRO_LIBS="$(2)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/report_vt.tcl > $(CHECKS_DIR)/vt/$(1).log 2>&1; \
-	status=$$?; grep -A8 "^vt $(1)" $(CHECKS_DIR)/vt/$(1).log || tail -5 $(CHECKS_DIR)/vt/$(1).log; exit $$status
+# Arguments: design, stage, macro Liberty files, macro masters and counts,
+# judge. The limits are judged on the database that is signed off.
+define vt_report
+	@mkdir -p $(CHECKS_DIR)/vt
+	@DESIGN=$(1) DATABASE=build/$(1)/$(2).odb MACRO_LIBS="$(3)" MACROS="$(4)" JUDGE=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/report_vt.tcl > $(CHECKS_DIR)/vt/$(1).$(2).log 2>&1; \
+	status=$$?; sed -n '/^vt $(1): /,$$p' $(CHECKS_DIR)/vt/$(1).$(2).log | grep -E '^(vt |  )' \
+	  || tail -5 $(CHECKS_DIR)/vt/$(1).$(2).log; exit $$status
 endef
+
+# The routed database is taken if it is newer than the placed one.
+latest_stage = $(shell test -f build/$(1)/final.odb && test ! build/$(1)/5_place.odb -nt build/$(1)/final.odb \
+  && echo final || echo 5_place)
+
+# Without VT_STAGE, the database of the last repair before the recovery is
+# reported, then the latest. VT_STAGE names one database (7_route, final).
+VT_STAGE ?=
+VT_TOP_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib build/wmf_tile/views/wmf_tile_tt.lib
+VT_TOP_MACROS := fakeram7_2048x39 8 wmf_tile 12
 
 vt: vt-tile vt-top
 
 vt-tile:
-	$(call vt_run,wmf_tile,)
+ifeq ($(VT_STAGE),)
+	$(call vt_report,wmf_tile,7_route,,,0)
+	$(call vt_report,wmf_tile,$(call latest_stage,wmf_tile),,,1)
+else
+	$(call vt_report,wmf_tile,$(VT_STAGE),,,$(if $(filter final,$(VT_STAGE)),1,0))
+endif
 
 vt-top:
-	$(call vt_run,wmf_top,$(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib build/wmf_tile/views/wmf_tile_tt.lib)
+ifeq ($(VT_STAGE),)
+	$(call vt_report,wmf_top,7_eco,$(VT_TOP_LIBS),$(VT_TOP_MACROS),0)
+	$(call vt_report,wmf_top,$(call latest_stage,wmf_top),$(VT_TOP_LIBS),$(VT_TOP_MACROS),1)
+else
+	$(call vt_report,wmf_top,$(VT_STAGE),$(VT_TOP_LIBS),$(VT_TOP_MACROS),$(if $(filter final,$(VT_STAGE)),1,0))
+endif
 
 # FLAT TIMING
 # One session for each mode and corner, each linking every tile instance to
