@@ -111,10 +111,14 @@ set MAX_WIRE_LENGTH 60         ;# longest unbuffered wire, um
 set SETUP_MARGIN 0
 
 # VT RECOVERY
-# On the database of the ECO stage, with its margins.
+# On the database of the ECO stage, with its hold margin. With its setup
+# margin of 5 ps, the sign-off read three ends whose paths had been swapped
+# 7 to 12 ps slower than this stage did (tile[11] col_data[83] +5.2 ps
+# here, -7.0 ps there), all on long buffered wires to the tiles, the
+# collector and the line buffers. Setup keeps 20 ps here.
 set VT_INPUT 7_eco
 set VT_STEPS {SL L L R}
-set VT_SETUP_MARGIN 5
+set VT_SETUP_MARGIN 20
 set VT_HOLD_MARGIN 1.5
 set VT_BATCHES {200 20 1 1}
 set VT_READ_CONSTRAINTS_AGAIN 1
