@@ -155,3 +155,31 @@ Each level's own record in this folder gives the paths and the causes.
      - 0
      - 3,008
      - ``wmf_top_signoff.txt``
+   * - tile
+     - 6c1ad03
+     - Vt recovery, sign-off run of slack
+     - +7.7 / 0
+     - +6.2
+     - 5 tracks on 5 edges
+     - 0
+     - 4,143
+     - ``vt_recovery.rst``
+   * - top
+     - 6c1ad03
+     - rebuilt on the recovered tile, Vt recovery at a 5 ps setup
+       margin, sign-off run of slack
+     - -7.0 / -10.5
+     - +2.5
+     - 8 tracks on 4 edges
+     - 0
+     - 3,001
+     - ``vt_recovery.rst``
+   * - top
+     - ab052c3
+     - Vt recovery at a 20 ps setup margin, sign-off run of slack
+     - +3.7 / 0
+     - +2.4
+     - 8 tracks on 4 edges
+     - 0
+     - 3,001
+     - ``vt_recovery.rst``
