@@ -207,7 +207,7 @@ more.
 Not run
 -------
 
-``make scan`` passed on both final netlists of commit ab052c3 (SCAN PASS
-at each level). The whole sign-off has not been run on these layouts, so
+``make scan`` and ``make equiv`` passed on both final netlists of commit
+ab052c3 (SCAN PASS and equiv PASS at each level). The whole sign-off has not been run on these layouts, so
 the figures in ``runs/signoff.csv`` (slack and power among them) will
 differ at the next whole run.
