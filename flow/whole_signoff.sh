@@ -45,7 +45,7 @@ step() {
 }
 
 slack_figure() {
-  sed -n 's/^setup WNS \([-0-9.]*\) ps.*/setup \1 ps,/p; s/^hold WNS \([-0-9.]*\) ps at FF.*/hold \1 ps/p' "$1" | tr '\n' ' '
+  sed -n 's/^setup WNS \([-0-9.]*\) ps, TNS.*/setup \1 ps,/p; s/^hold WNS \([-0-9.]*\) ps at FF.*/hold \1 ps/p' "$1" | tr '\n' ' '
 }
 
 # FLOW
