@@ -35,19 +35,18 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
 
 # MODES
-if {$mode eq "func"} {
-    # Functional mode keeps the scan multiplexers on D and lets the clock gates follow their enables.
-    set_case_analysis 0 [get_ports scan_en]
-    # The reset synchronizers are in use, not bypassed.
-    set_case_analysis 0 [get_ports test_mode]
-} elseif {$mode eq "shift"} {
+if {$mode eq "shift"} {
     # Shift holds the scan enable high for the whole load, so every clock gate is open.
     set_case_analysis 1 [get_ports scan_en]
-    # The tester holds test mode with the scan enable, bypassing the reset synchronizers.
-    set_case_analysis 1 [get_ports test_mode]
 } else {
-    # Capture takes D with the reset synchronizers still bypassed.
+    # Functional mode and capture keep the scan multiplexers on D and let the clock gates follow their enables.
     set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "func"} {
+    # The reset synchronizers are in use, not bypassed.
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # The tester holds test mode through shift and capture, bypassing the reset synchronizers.
     set_case_analysis 1 [get_ports test_mode]
 }
 

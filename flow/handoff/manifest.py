@@ -28,12 +28,13 @@ def describe(level, name):
         (r"final\.spef", "spef", "RC model 0"),
         (rf"{level}_(func|shift)\.sdc", "sdc", None),
         (rf"{level}\.scan", "scan", "shift, capture"),
+        (rf"{level}_clock_(ss|tt|ff)\.txt", "clock arrival", None),
     ]
     for pattern, view, detail in patterns:
         match = re.fullmatch(pattern, name)
         if match:
             if detail is None:
-                detail = match.group(1).upper() if view == "liberty" else match.group(1)
+                detail = match.group(1).upper() if view in ("liberty", "clock arrival") else match.group(1)
             return view, detail
     raise SystemExit(f"manifest: {level}/{name} is no hand-off view")
 
