@@ -155,6 +155,26 @@ Each level's own record in this folder gives the paths and the causes.
      - 0
      - 3,008
      - ``wmf_top_signoff.txt``
+   * - top
+     - 8028900, scratch settings
+     - router's crosstalk repair off at global route, sign-off run of
+       slack, clocks and electrical checks
+     - +1.0 / 0
+     - +1.8
+     - none
+     - 0
+     - 2,614
+     - ``wmf_top_cells.rst``
+   * - top
+     - 8028900, scratch settings
+     - SRAM clock buffers fed three tree levels higher, sign-off run of
+       slack
+     - -2.9 / -5.2
+     - not read
+     - none
+     - 0
+     - 2,863
+     - ``wmf_top_cells.rst``
    * - tile
      - 6c1ad03
      - Vt recovery, sign-off run of slack
