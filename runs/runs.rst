@@ -168,9 +168,9 @@ Each level's own record in this folder gives the paths and the causes.
    * - top
      - 8028900, scratch settings
      - SRAM clock buffers fed three tree levels higher, sign-off run of
-       slack
+       slack, clocks and electrical checks
      - -2.9 / -5.2
-     - not read
+     - +2.6
      - none
      - 0
      - 2,863

@@ -135,7 +135,7 @@ then sign-off's slack, electrical and clock checks on the result.
      - 22,042
      - 1,991
      - +2.0 / +1.6
-     - -2.9 / not run to the end
+     - -2.9 / +2.6
      - no
 
 Without the crosstalk repair the top kept 4,679 fewer cells and passed
