@@ -1772,17 +1772,21 @@ module wmf_top_tb;
       fail($sformatf("test mode: first read received with its start at edge %0d of the ring release, want %0d, two before func",
                      ring_start[1], ring_start[0] - 2));
 
-    // Shift: scan_en joins test_mode while the result waits
-    result_reset_edges(1'b1, shift_fall);
-    $display("shift: refined_out_valid cleared on edge %0d of rst_n low", shift_fall);
+    // Shift: scan_en joins test_mode while the result waits. A scanned
+    // netlist shifts instead of resetting and feeds the tiles scan data, so
+    // this part runs on the RTL only, when +shift_reset asks for it.
+    if ($test$plusargs("shift_reset")) begin
+      result_reset_edges(1'b1, shift_fall);
+      $display("shift: refined_out_valid cleared on edge %0d of rst_n low", shift_fall);
+      if (shift_fall != result_fall[1])
+        fail($sformatf("shift: refined_out_valid cleared on edge %0d of rst_n low, want %0d as in test mode",
+                       shift_fall, result_fall[1]));
+    end
     if (result_fall[0] >= 12)
       fail("refined_out_valid stayed high through the core reset in func");
     if (result_fall[1] != result_fall[0] - 2)
       fail($sformatf("test mode: refined_out_valid cleared on edge %0d of rst_n low, want %0d, two before func",
                      result_fall[1], result_fall[0] - 2));
-    if (shift_fall != result_fall[1])
-      fail($sformatf("shift: refined_out_valid cleared on edge %0d of rst_n low, want %0d as in test mode",
-                     shift_fall, result_fall[1]));
 
     enter_mode(1'b0);
     run_case("defaults");
