@@ -64,13 +64,19 @@ POPPY_SIM = $(POPPY) sim -f $(SIM_OUT)/$(1).f --timescale 1ns/1ps --threads $(SI
             --top $(2) --seed $(SIM_SEED)
 
 sim-poppy-tile: $(addprefix sim-poppy-tile-,$(SIM_TILE_RUNS))
-sim-poppy-top: $(addprefix sim-poppy-top-,$(SIM_TOP_RUNS))
+sim-poppy-top: $(addprefix sim-poppy-top-,$(SIM_TOP_RUNS)) sim-poppy-top-reset_shift
 
 sim-poppy-tile-%: $(SIM_OUT)/wmf_tile.f
 	$(call sim_run,poppy_tile_$*,$(call POPPY_SIM,wmf_tile,wmf_tile_tb) +test=$* +period_ns=$(SIM_PERIOD))
 
 sim-poppy-top-%: $(SIM_OUT)/wmf_top.f
 	$(call sim_run,poppy_top_$*,$(call POPPY_SIM,wmf_top,wmf_top_tb) +test=$* +period_ns=$(SIM_PERIOD))
+
+# The test-mode reset run with its shift part, which holds on the RTL only:
+# a scanned netlist shifts with scan_en at 1, so the sign-off's netlist runs
+# leave it out.
+sim-poppy-top-reset_shift: $(SIM_OUT)/wmf_top.f
+	$(call sim_run,poppy_top_reset_shift,$(call POPPY_SIM,wmf_top,wmf_top_tb) +test=reset_test_mode +shift_reset +period_ns=$(SIM_PERIOD))
 
 # VERILATOR
 # Built once per level with the sign-off's options, then run once per test.
@@ -90,13 +96,16 @@ $(SIM_OUT)/verilator_wmf_top/Vwmf_top_tb: $(SIM_OUT)/wmf_top.f $(SIM_SOURCES)
 	$(call verilator_build,wmf_top)
 
 sim-verilator-tile: $(addprefix sim-verilator-tile-,$(SIM_TILE_RUNS))
-sim-verilator-top: $(addprefix sim-verilator-top-,$(SIM_TOP_RUNS))
+sim-verilator-top: $(addprefix sim-verilator-top-,$(SIM_TOP_RUNS)) sim-verilator-top-reset_shift
 
 sim-verilator-tile-%: $(SIM_OUT)/verilator_wmf_tile/Vwmf_tile_tb
 	$(call sim_run,verilator_tile_$*,$< +test=$* +period_ns=$(SIM_PERIOD))
 
 sim-verilator-top-%: $(SIM_OUT)/verilator_wmf_top/Vwmf_top_tb
 	$(call sim_run,verilator_top_$*,$< +test=$* +period_ns=$(SIM_PERIOD))
+
+sim-verilator-top-reset_shift: $(SIM_OUT)/verilator_wmf_top/Vwmf_top_tb
+	$(call sim_run,verilator_top_reset_shift,$< +test=reset_test_mode +shift_reset +period_ns=$(SIM_PERIOD))
 
 # RESET CHECKS
 # A short four-state run of each level: the benches fail when a control
