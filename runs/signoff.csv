@@ -7,23 +7,23 @@ wmf_tile,excepted_endpoints,0
 wmf_tile,exceptions,4
 wmf_tile,hold_slack_ns,0.006213
 wmf_tile,period_ns,0.667
-wmf_tile,power_mw,15.5092
-wmf_tile,setup_slack_ns,0.015268
+wmf_tile,power_mw,15.4733
+wmf_tile,setup_slack_ns,0.007656
 wmf_tile,synth_cells,23239
 wmf_tile,timed_endpoints,25140
 wmf_tile,wire_length_um,108629
 wmf_top,bench_cycles,75696
 wmf_top,bench_mpx_per_s,719.2
-wmf_top,cell_area_um2,3008.1
+wmf_top,cell_area_um2,3000.8
 wmf_top,core_area_um2,196970
 wmf_top,die_area_um2,198945
 wmf_top,excepted_endpoints,192
 wmf_top,exceptions,10
-wmf_top,hold_slack_ns,0.004198
+wmf_top,hold_slack_ns,0.00245
 wmf_top,max_delays_ns,10.667
 wmf_top,period_ns,0.667
-wmf_top,power_mw,263.709
-wmf_top,setup_slack_ns,0.001518
-wmf_top,synth_cells,9201
+wmf_top,power_mw,262.393
+wmf_top,setup_slack_ns,0.003741
+wmf_top,synth_cells,9339
 wmf_top,timed_endpoints,19267
-wmf_top,wire_length_um,362995
+wmf_top,wire_length_um,367342
