@@ -47,6 +47,10 @@ mode, size, sha256 and the commit it was written at.
    * - scan
      - ``LEVEL.scan``
      - each chain's ports, length, clocks, lockup latches and cells
+   * - clock arrival
+     - ``wmf_top_clock_ss.txt``, ``_tt``, ``_ff``
+     - the top's ``clk`` arrival at its registers, port flops and macro
+       pins, one corner a file
 
 We note the following for the SoC team:
 
@@ -69,48 +73,128 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - frequency
+     - ``func``
+     - shift and capture
      - source
    * - ``clk``
-     - 1.5 GHz in function, 100 MHz in shift
-     - SoC core clock
+     - 1.5 GHz (667 ps)
+     - 100 MHz, one pulse a pattern in capture
+     - SoC core clock, or the tester
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``clk``
-     - the ring master
+     - 100 MHz, one pulse a pattern in capture
+     - the ring master, or the tester
 
-The flow-in and refined-out budgets count from the clock's arrival at the
-port flops, which sit on an early branch of the block's tree. The source
-of flow-in has no pipeline stage of its own, so it must be clocked with
-the same arrival. The arrivals below come from the routed top of commit
-c84fc2f, with the flow's own extraction; the sign-off's extraction of the
-same layout, in its whole run, put the mean at 488.0 ps (SS), 375.6 ps
-(TT) and 312.4 ps (FF).
+The port budgets count from the clock's arrival at the register of the
+block nearest the mean arrival of its registers, which each SDC names as
+the reference pin. The flow-in and refined-out port flops sit on an early
+branch of the block's tree. The source of flow-in has no pipeline stage
+of its own, so it must be clocked with the port flops' arrival. The
+arrivals below are those that ``make handoff`` writes for each corner
+(``wmf_top_clock_CORNER.txt``), with the router's extraction of the
+released layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock arrival at ``clk``'s sinks
-     - SS (ps)
-     - FF (ps)
+   * - ``clk`` arrival (ps)
+     - SS
+     - TT
+     - FF
    * - mean of the top's registers, to which the budgets count
-     - 486.4
-     - 310.2
-   * - flow-in and refined-out port flops
-     - 460.3 to 489.9
-     - 291.8 to 311.3
-   * - tiles' inner registers
-     - 498 to 517
-     - 320 to 328
+     - 486.1
+     - 377.1
+     - 315.1
+   * - flow-in port flops
+     - 462.1 to 469.2
+     - 357.3 to 363.0
+     - 296.1 to 302.9
+   * - refined-out port flops
+     - 479.7 to 484.2
+     - 370.0 to 373.1
+     - 306.8 to 309.8
+   * - tile clock pins (each tile adds its own tree behind the pin)
+     - 310.3 to 327.5
+     - 242.1 to 252.8
+     - 203.2 to 213.4
+   * - SRAM clock pins
+     - 463.1 to 517.8
+     - 358.8 to 399.5
+     - 299.6 to 332.4
+
+Port budgets
+------------
+
+Every budget counts from the reference pin of its clock. Input delays
+give the time outside before the pin, output delays the time outside
+after it, and every minimum is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - shift
+     - capture
+   * - ``flow_in_valid``, ``flow_in_data``, ``flow_in_ready``
+     - ``clk``
+     - 434 ps
+     - 434 ps
+     - 434 ps
+   * - ``refined_out_ready``, ``refined_out_valid``, ``refined_out_data``
+     - ``clk``
+     - 300 ps
+     - 300 ps
+     - 300 ps
+   * - ``ring_in``, ``ring_rst_n``, ``ring_out``
+     - ``ring_clk``
+     - 5 ns
+     - 5 ns
+     - 5 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 66.7 ps, no data
+     - 5 ns
+     - 1 ns, no data
+   * - ``rst_n``
+     - none
+     - at most 667 ps to the synchronizer, hold not checked
+     - at most 10 ns through the bypass
+     - at most 10 ns through the bypass
+
+Sign-off times ``func`` and shift. Capture is timed by the project's flat
+timing check only, at 10 ns. Each port is driven by a ``BUFx4`` and loaded
+with 4 fF in every mode.
 
 Resets
 ------
 
-``rst_n`` may be asserted at any time and must stay low for at least 8
-cycles of ``clk``. ``ring_rst_n`` must be driven from a flop on
-``ring_clk`` and stay low for at least 4 of its cycles. Either reset can
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - driven
+     - minimum length
+   * - ``rst_n``
+     - any time, from any source
+     - 8 cycles of ``clk``
+   * - ``ring_rst_n``
+     - from a flop on ``ring_clk``
+     - 4 cycles of ``ring_clk``
+
+At power-up ``ring_rst_n`` must have been low for its minimum length
+before ``rst_n`` is released for the first time, because the ring's flops
+could otherwise hand the core a stray request. After that either reset can
 be applied alone, and what each does to the other domain is given in the
-interface note. After a core reset the block applies the reset values of
-its configuration before it takes the first pixel.
+interface note (Resets). After a core reset the block copies the reset
+values of its configuration to the tiles before it takes the first pixel,
+so ``flow_in_ready`` stays low for about 75 cycles. In test mode both
+synchronizers are bypassed and the pins act directly.
+
+The ring itself (command and reply frames, registers, commit) is given in
+the interface note (Ring, Registers, Commit), which is the contract for
+the ring master.
 
 Configuration sequence
 ----------------------
@@ -129,9 +213,7 @@ Test
 
 Scan is full, with four chains at the top. Each top chain passes through
 the six chains of three tiles and then through a quarter of the top's own
-flops. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high.
-``test_mode`` bypasses both reset synchronizers, so the tester controls
-reset directly.
+flops. The scan files give each chain's ports, length, clock and order.
 
 .. list-table::
    :header-rows: 1
@@ -139,19 +221,28 @@ reset directly.
    * - mode
      - ``scan_en``
      - ``test_mode``
+     - clocks
    * - shift
      - 1
      - 1
+     - ``clk`` and ``ring_clk`` at 100 MHz
    * - capture
      - 0
      - 1
+     - one pulse of ``clk`` or of ``ring_clk``, never both, on the shift
+       timing
    * - function
      - 0
      - 0
+     - ``clk`` at 1.5 GHz, ``ring_clk`` at 100 MHz
 
-Chain 0 of the top ends in the ring's flops on ``ring_clk``, behind a
-lockup latch, so both clocks must be pulsed in shift. The scan files give
-the order of every chain from ``scan_in`` to ``scan_out``.
+``test_mode`` bypasses both reset synchronizers, so the tester controls
+reset directly. It holds ``rst_n`` and ``ring_rst_n`` high through shift
+and may pulse them low in capture. Chain 0 of the top ends in the ring's
+flops on ``ring_clk``, behind a lockup latch, so both clocks must be
+pulsed in shift. Capture is not at speed: the patterns are stuck-at
+patterns, and pulsing one clock a pattern keeps every path between the
+two clocks out of capture.
 
 Power
 -----
@@ -186,3 +277,62 @@ configuration, and ``make bump-sources-check`` compares the two.
      - 25.38, 30.78
      - 43.2 um
      - 13 x 8
+
+Current and drop
+~~~~~~~~~~~~~~~~
+
+The figures below are the sign-off's power and static drop checks of each
+level in the release run (README, Release 1.0), at TT and 0.7 V, with switching activity from the workload run of
+each level's bench (``stream`` for the tile, ``workload`` for the top,
+1.5 GHz). The activity comes from a run without cell delays, so glitch
+power is left out. The top's figure holds its twelve tiles, each counted
+with the power of the tile's own run, and the eight SRAMs from their
+view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power at the workload
+     - current in ``VDD`` and in ``VSS``
+     - static drop, ``VDD`` / ``VSS``
+     - limit
+   * - ``wmf_tile``, alone, fed at its M6 pins
+     - 15.47 mW
+     - 22.1 mA
+     - 0.309% / 0.292% (2.16 / 2.04 mV)
+     - 0.5%
+   * - ``wmf_top``, fed at the bumps above, tiles included
+     - 262.39 mW, of which 185.7 mW in the tiles and 65.5 mW in the SRAMs
+     - 374.8 mA, about 3.6 mA a bump
+     - 1.81% / 1.77% (12.7 / 12.4 mV)
+     - 2.5%
+
+The two drops add: the top's analysis gives the drop from the bumps to
+each tile's supply pins, and the tile's own analysis, fed ideally at those
+pins, gives the drop inside it. The worst cell inside a tile therefore
+sees at most the sum, 2.12% on ``VDD`` and 2.06% on ``VSS``, within the 3.0% that the two limits allow
+together. The top's worst points lie at SRAM and clock-buffer pins, not
+at a tile, so the sum overstates the drop at any one tile.
+
+What is not signed off
+----------------------
+
+Both levels pass their whole sign-off runs and the project's own checks
+(see the README, Release 1.0). The following lie outside what those runs
+judge, and the SoC team should know them:
+
+- The SRAMs' timing view is typical-only. The SS and FF figures of every
+  path that starts or ends at an SRAM pin come from that view derated by
+  10%, so they are estimates. The SRAMs have no layout in the kit: the GDS
+  holds their outlines, and DRC and LVS see only their pins.
+- Scan capture is timed by the project's own flat timing check (SS and
+  FF, 10 ns), not by the sign-off, which times ``func`` and shift. No
+  test-pattern generation has been run, so the fault coverage of the scan
+  chains is not known.
+- The clearing of ``refined_out_valid`` by ``rst_n`` in shift mode is
+  checked on the RTL only; on the netlist the chains shift in that mode.
+- Power leaves out glitch power (activity from a run without cell
+  delays). Only static drop is analysed; dynamic drop, electromigration
+  (the kit gives no current limits) and crosstalk delay are not.
+- The kit has no antenna rules, so no antenna check was made.
