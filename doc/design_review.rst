@@ -8,8 +8,10 @@ finding below is a failing case against the plan as it then stood, with
 the fix that the specification now carries and the test or run that
 covers it. The status column says whether that test or run exists and
 what it gave on the frozen RTL (commit ``04c91cc``, with the one change
-after the freeze in commit ``a73d551``) in the whole sign-off runs of both
-levels at commit ``6b5fdd5``, recorded under ``runs/``.
+after the freeze in commit ``a73d551``) in the release run: ``make
+signoff`` from a clean clone of the release commit, with the whole
+sign-off of both levels and the project's own checks, recorded in
+``runs/release.rst``. This is the final status of every row.
 
 Findings of the first review
 ----------------------------
@@ -123,7 +125,8 @@ Findings of the first review
      - Both get a second pipeline stage in the RTL.
      - Routed timing of the tile at SS in its sign-off run; the Vt
        check.
-     - covered: the tile closes at +15.3 ps with 66% RVT
+     - covered: the tile closes at +7.7 ps at SS with 80.0% RVT after
+       Vt recovery (66.4% before)
 
    * - id
      - failing case
@@ -152,8 +155,8 @@ Findings of the first review
        of the tile's own sign-off run on its workload, applied at its M6
        supply pins.
      - The top's sign-off drop check.
-     - covered: the check loads each tile with 15.51 mW from the tile's
-       own run; VDD 1.82% and VSS 2.00% against 2.5%
+     - covered: the check loads each tile with 15.47 mW from the tile's
+       own run; VDD 1.81% and VSS 1.77% against 2.5%
    * - S3
      - The flow-in budget of 434 ps outside leaves 213 ps from the clock
        pin of the port flops, but the tree balanced to the tiles' inner
@@ -165,6 +168,62 @@ Findings of the first review
        integration notes publish the arrival at those flops per corner.
      - The clock tree stage's report of port-flop arrival, the arrival
        table of the integration notes, and the sign-off port budgets.
-     - covered: in the whole sign-off run the port paths meet setup at SS
-       (+1.5 ps) and hold at FF (+4.2 ps), and the port flops lead the
-       mean by 29.5 ps at most, within the 33.35 ps allowed
+     - covered: the port paths meet setup at SS (+3.7 ps) and hold at FF
+       (+2.4 ps), and the port flops lead the mean by 23.7 ps at most,
+       within the 33.35 ps allowed; ``runs/wmf_top_clock_depth.rst``
+       breaks the worst flow-in path into its parts
+
+Findings after the first full pass
+----------------------------------
+
+These came from the project's own checks and benches on the signed-off
+layouts, and changed the plan's checks and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - F1
+     - Flat timing across both levels counts the port budgets from the
+       register nearest the mean arrival of every register, the tiles'
+       included. It then picks a tile register clocked 8 ps after the
+       top-level run's reference and fails flow-in setup by 7.5 ps where
+       the top-level run meets it.
+     - medium
+     - The flat check counts the budgets from the top's own registers, as
+       the top-level run does, and reports the register paths across the
+       tile ports by mode and corner.
+     - ``make flat-timing``, seen to fail with the period cut by 10%.
+     - covered: func setup +2.3 ps at SS and hold +2.4 ps at FF,
+       shift passes at both corners
+   * - F2
+     - The plan names scan shift but not capture, so the clock of the
+       capture cycle, what the resets and the ring crossing do in it, and
+       whether it is timed are undefined. With ``test_mode`` at 1 the
+       reset pins reach the registers through the bypass, on paths that
+       neither signed-off mode times.
+     - medium
+     - The specification states capture: stuck-at, one 10 ns pulse of one
+       clock a pattern, resets acting through the bypass. The flat check
+       times it at SS and FF.
+     - ``make flat-timing`` (capture at SS and FF); the top bench's
+       ``reset_test_mode`` run for ``refined_out_valid`` in test and
+       shift mode.
+     - covered: capture setup +4,556.9 ps at SS and hold +2.4 ps at
+       FF; both runs pass; the shift-mode part of ``reset_test_mode``
+       runs on the RTL only (a listed weakness)
+   * - F3
+     - The interface note promised the first flow-in transfer in the
+       second cycle after a core reset, but the reset's own commit keeps
+       flow-in closed until the tables have reached the tiles.
+     - low
+     - The interface note gives the commit's wait (75 cycles in the
+       bench's runs) and states the resets in test and shift mode.
+     - Top bench runs ``reset_core`` and ``reset_test_mode``.
+     - covered, both pass
