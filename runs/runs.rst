@@ -203,3 +203,35 @@ Each level's own record in this folder gives the paths and the causes.
      - 0
      - 3,001
      - ``vt_recovery.rst``
+   * - both
+     - da004a8
+     - whole ``make signoff``, development tree: every check passed but
+       the top's gatesim, whose ``reset_test_mode`` run on the scanned
+       netlist shifted scan data into the tiles (fixed in the bench,
+       commit 85154b2)
+     - tile +7.7 / 0, top +3.7 / 0
+     - tile +6.2, top +2.4
+     - tile 5 tracks on 5 edges, top 8 tracks on 4 edges
+     - 0
+     - tile 4,143, top 3,001
+     - ``release.rst``
+   * - both
+     - 9012631
+     - whole ``make signoff``, development tree: SIGNOFF PASS at both
+       levels, every project check passing (140 min)
+     - tile +7.7 / 0, top +3.7 / 0
+     - tile +6.2, top +2.4
+     - tile 5 tracks on 5 edges, top 8 tracks on 4 edges
+     - 0
+     - tile 4,143, top 3,001
+     - ``release.rst``
+   * - both
+     - 039fae6
+     - ``make handoff`` in the development tree, read-back passing, and
+       once on a bad constraints file, failing
+     - as above
+     - as above
+     - as above
+     - 0
+     - as above
+     - ``handoff.rst``
