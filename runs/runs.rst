@@ -235,3 +235,14 @@ Each level's own record in this folder gives the paths and the causes.
      - 0
      - as above
      - ``handoff.rst``
+   * - both
+     - 039fae6
+     - release run: ``make signoff`` with ``--release`` and ``make
+       handoff`` from a clean clone; SIGNOFF PASS at both levels, every
+       project check passing, views read back (140 min)
+     - tile +7.7 / 0, top +3.7 / 0
+     - tile +6.2, top +2.4
+     - tile 5 tracks on 5 edges, top 8 tracks on 4 edges
+     - 0
+     - tile 4,143, top 3,001
+     - ``release.rst``
