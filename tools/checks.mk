@@ -9,6 +9,8 @@ SCAN_TIMEOUT ?= 1800
 FLAT_TIMEOUT ?= 3600
 FLAT_SPEF_TILE ?= build/signoff/wmf_tile/parasitics
 FLAT_SPEF_TOP ?= build/signoff/wmf_top/parasitics
+FLAT_TOP ?= build/wmf_top/final.v
+FLAT_DIR ?= $(CHECKS_DIR)/flat
 
 .PHONY: scan scan-tile scan-top vt vt-tile vt-top flat-timing flat-timing-placed
 
@@ -124,30 +126,30 @@ define flat_runs
 	  mode=$${run%:*}; corner=$${run#*:}; code=0; \
 	  MODE=$$mode CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(if $(1),PARASITICS=none,TOP_SPEF=$(FLAT_SPEF_TOP)/$$corner.spef TILE_SPEF=$(FLAT_SPEF_TILE)/$$corner.spef) \
-	    TOP_NETLIST=$(CHECKS_DIR)/flat/wmf_top.v TILE_NETLIST=$(CHECKS_DIR)/flat/wmf_tile.v REPORTS=$(CHECKS_DIR)/flat \
+	    TOP_NETLIST=$(FLAT_DIR)/wmf_top.v TILE_NETLIST=$(FLAT_DIR)/wmf_tile.v REPORTS=$(FLAT_DIR) \
 	    timeout $(FLAT_TIMEOUT) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl \
-	    > $(CHECKS_DIR)/flat/$${mode}_$$corner.log 2>&1 || code=$$?; \
-	  sed -n '/^flat timing /,$$p' $(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
+	    > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || code=$$?; \
+	  sed -n '/^flat timing /,$$p' $(FLAT_DIR)/$${mode}_$$corner.log; \
 	  if [ $$code -ne 0 ]; then \
-	    echo "flat timing $$mode $$corner: FAIL, exit $$code ($(CHECKS_DIR)/flat/$${mode}_$$corner.log)"; status=1; \
+	    echo "flat timing $$mode $$corner: FAIL, exit $$code ($(FLAT_DIR)/$${mode}_$$corner.log)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
 endef
 
 flat-timing:
-	@for file in build/wmf_tile/final.v build/wmf_top/final.v \
+	@for file in build/wmf_tile/final.v $(FLAT_TOP) \
 	  $(foreach corner,SS FF,$(FLAT_SPEF_TILE)/$(corner).spef $(FLAT_SPEF_TOP)/$(corner).spef); do \
 	  test -f $$file || { echo "flat timing: $$file is missing"; exit 1; }; \
 	done
-	@mkdir -p $(CHECKS_DIR)/flat
-	@python3 flow/common/netlist_copy.py build/wmf_tile/final.v $(CHECKS_DIR)/flat/wmf_tile.v --top wmf_tile
-	@python3 flow/common/netlist_copy.py build/wmf_top/final.v $(CHECKS_DIR)/flat/wmf_top.v --top wmf_top
+	@mkdir -p $(FLAT_DIR)
+	@python3 flow/common/netlist_copy.py build/wmf_tile/final.v $(FLAT_DIR)/wmf_tile.v --top wmf_tile
+	@python3 flow/common/netlist_copy.py $(FLAT_TOP) $(FLAT_DIR)/wmf_top.v --top wmf_top
 	$(call flat_runs,)
 
 # Placed netlists without parasitics or a clock tree, as an early look at
 # the paths across the tile ports. Hold is not yet repaired there.
 flat-timing-placed:
-	$(call placed_netlist,wmf_tile,$(CHECKS_DIR)/flat/wmf_tile.v)
-	$(call placed_netlist,wmf_top,$(CHECKS_DIR)/flat/wmf_top.v)
+	$(call placed_netlist,wmf_tile,$(FLAT_DIR)/wmf_tile.v)
+	$(call placed_netlist,wmf_top,$(FLAT_DIR)/wmf_top.v)
 	$(call flat_runs,none)

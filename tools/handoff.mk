@@ -6,7 +6,12 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 
 HANDOFF_LEVELS := wmf_tile wmf_top
-HANDOFF_RELEASED := $(foreach level,$(HANDOFF_LEVELS),$(foreach file,final.odb final.v final.spef final.gds,build/$(level)/$(file))) \
+
+# Release 1.1's top is the ECO'd database; the tile is release 1.0's.
+# HANDOFF_TOP=build/wmf_top hands off release 1.0.
+HANDOFF_TOP ?= build/wmf_top_eco
+HANDOFF_BUILD = $(if $(filter wmf_top,$(1)),$(HANDOFF_TOP),build/$(1))
+HANDOFF_RELEASED := $(foreach level,$(HANDOFF_LEVELS),$(foreach file,final.odb final.v final.spef final.gds,$(call HANDOFF_BUILD,$(level))/$(file))) \
   build/wmf_tile/views/wmf_tile.lef $(foreach corner,ss tt ff,build/wmf_tile/views/wmf_tile_$(corner).lib)
 HANDOFF_LAYPNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS)
 
@@ -33,23 +38,24 @@ handoff: handoff-released
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS)) $(HANDOFF_WORK)/logs
 	cp build/wmf_tile/final.gds build/wmf_tile/final.v build/wmf_tile/final.spef build/wmf_tile/views/wmf_tile.lef \
 	  $(foreach corner,ss tt ff,build/wmf_tile/views/wmf_tile_$(corner).lib) $(HANDOFF_DIR)/wmf_tile/
-	cp build/wmf_top/final.gds build/wmf_top/final.v build/wmf_top/final.spef $(HANDOFF_DIR)/wmf_top/
-	$(call handoff_step,DESIGN=wmf_top BUILD_DIR=build/wmf_top PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS TIMING_VIEW=1 \
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef $(HANDOFF_DIR)/wmf_top/
+	$(call handoff_step,DESIGN=wmf_top BUILD_DIR=$(HANDOFF_TOP) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS TIMING_VIEW=1 \
 	  VIEWS_DIR=$(HANDOFF_DIR)/wmf_top $(HANDOFF_LAYPNR) -exit flow/handoff/views.tcl,views_wmf_top_ss)
-	$(call handoff_step,DESIGN=wmf_top BUILD_DIR=build/wmf_top PLATFORM_DIR=$(PLATFORM_DIR) CORNER=TT TIMING_VIEW=1 \
+	$(call handoff_step,DESIGN=wmf_top BUILD_DIR=$(HANDOFF_TOP) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=TT TIMING_VIEW=1 \
 	  VIEWS_DIR=$(HANDOFF_DIR)/wmf_top $(HANDOFF_LAYPNR) -exit flow/handoff/views.tcl,views_wmf_top_tt)
-	$(call handoff_step,DESIGN=wmf_top BUILD_DIR=build/wmf_top PLATFORM_DIR=$(PLATFORM_DIR) CORNER=FF TIMING_VIEW=1 \
+	$(call handoff_step,DESIGN=wmf_top BUILD_DIR=$(HANDOFF_TOP) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=FF TIMING_VIEW=1 \
 	  VIEWS_DIR=$(HANDOFF_DIR)/wmf_top $(HANDOFF_LAYPNR) -exit flow/handoff/views.tcl,views_wmf_top_ff)
 	@for level in $(HANDOFF_LEVELS); do for mode in func shift; do \
 	  echo "handoff sdc_$${level}_$$mode"; \
-	  DESIGN=$$level BUILD_DIR=build/$$level PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=$$mode \
+	  build=build/$$level; [ $$level = wmf_top ] && build=$(HANDOFF_TOP); \
+	  DESIGN=$$level BUILD_DIR=$$build PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=$$mode \
 	    SDC_OUT=$(HANDOFF_WORK)/$${level}_$$mode.sdc $(HANDOFF_LAYPNR) -exit flow/handoff/write_sdc.tcl \
 	    > $(HANDOFF_WORK)/logs/sdc_$${level}_$$mode.log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/sdc_$${level}_$$mode.log; exit 1; }; \
 	  python3 flow/handoff/sdc_reasons.py $(HANDOFF_WORK)/$${level}_$$mode.sdc --source constraints/$$level.sdc \
 	    --output $(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc --title "$$level constraints in $$mode mode, written from the routed database" || exit 1; \
 	done; done
 	python3 flow/common/netlist_copy.py build/wmf_tile/final.v $(HANDOFF_WORK)/wmf_tile.v --top wmf_tile
-	python3 flow/common/netlist_copy.py build/wmf_top/final.v $(HANDOFF_WORK)/wmf_top.v --top wmf_top
+	python3 flow/common/netlist_copy.py $(HANDOFF_TOP)/final.v $(HANDOFF_WORK)/wmf_top.v --top wmf_top
 	python3 flow/handoff/scan_def.py $(HANDOFF_WORK)/wmf_tile.v --top wmf_tile --source final.v \
 	  --output $(HANDOFF_DIR)/wmf_tile/wmf_tile.scan
 	python3 flow/handoff/scan_def.py $(HANDOFF_WORK)/wmf_top.v --top wmf_top --source final.v \
