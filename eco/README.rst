@@ -1,0 +1,38 @@
+Release 1.1 change
+==================
+
+Release 1.1 adds one read-only register pair, ``OUT_STALLS`` at 0x0C (low
+half) and 0x0D (high half). It counts the core cycles in which
+``refined_out_valid`` is high and ``refined_out_ready`` is low, so that
+software can tell a refiner held by its consumer on refined-out from one
+held at flow-in (``STALLS``) or waiting for input. Nothing else in the
+register map, the ports, the tile or the function changes.
+
+The change is made as a functional ECO on release 1.0's routed top, so the
+release's RTL, constraints and scripts stay as they are and ``make flow``
+still rebuilds release 1.0. The patches here are applied by ``make eco`` to
+a copy of the sources under ``build/wmf_top_eco/src``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - changes
+   * - ``rtl.patch``
+     - ``valid_delayed`` and ``result_stalled`` in the collector, a fifth
+       ``wmf_counter`` with its snapshot and the two read addresses in the
+       register block, and the wire between them in the top
+   * - ``tb.patch``
+     - the top testbench's runs ``out_stalls``, ``out_stalls_carry`` and
+       ``out_stalls_reset``, and ``OUT_STALLS`` in its counter checks
+   * - ``doc.patch``
+     - the register table and counter notes of the interface document, and
+       a Counters section in the specification
+
+The event is built from flops, ``valid_delayed & !result_sent``, so no new
+path starts at a port, and the counter lags the pins by the same cycle as
+``PIXELS_OUT``. The reference model does not model the registers and is not
+changed.
+
+The ECO stage, its sign-off configuration and its record are described in
+the README's Release 1.1 section.
