@@ -223,12 +223,52 @@ proc next_step {net depth} {
   return {}
 }
 
+# The clock that reaches a cell's clock pin, through buffers, inverters and
+# clock gates, named by its port.
+proc clock_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 60} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] eq "OUTPUT"} { set driver $pin }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input ""
+    foreach pin [$inst getITerms] {
+      if {[$pin getIoType] ne "INPUT" || [$pin isSpecial]} continue
+      set name [[$pin getMTerm] getName]
+      if {$name eq "CLK" || $input eq ""} { set input $pin }
+    }
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Along a chain, cells shift in this order of clocks, with a lockup latch at
+# each change. A clk flop behind the ring_clk shifter would see that
+# shifter's output change inside its hold window.
+set clock_order {clk ring_clk}
+
+proc cell_clock {kind object} {
+  if {$kind eq "block"} { return [clock_of [[$object getInst] findITerm clk]] }
+  foreach name {CLK clk} {
+    set iterm [$object findITerm $name]
+    if {$iterm ne "NULL"} { return [clock_of $iterm] }
+  }
+  return ""
+}
+
 set chained 0
 set chains 0
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set last ""
   set flops 0
+  set shift_clock ""
+  set latched 0
   while {1} {
     set step [next_step $net 12]
     if {![llength $step]} {
@@ -239,6 +279,24 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     if {$kind eq "port"} {
       incr chains
       break
+    }
+    if {$kind eq "latch"} {
+      set latched 1
+    } else {
+      set clock [cell_clock $kind $object]
+      set name [expr {$kind eq "block" ? [[$object getInst] getName] : [$object getName]}]
+      if {[lsearch -exact $clock_order $clock] < 0} {
+        miss "chain $chain: $name has no known clock ([expr {$clock eq {} ? {none found} : $clock}])"
+      } elseif {$shift_clock ne "" && $clock ne $shift_clock} {
+        if {[lsearch -exact $clock_order $clock] < [lsearch -exact $clock_order $shift_clock]} {
+          miss "chain $chain: $name on $clock follows cells on $shift_clock"
+        } elseif {!$latched} {
+          miss "chain $chain: $name on $clock follows cells on $shift_clock without a lockup latch"
+        }
+      }
+      if {$clock ne "" && $clock ne $shift_clock} { lappend chain_clocks($chain) $clock }
+      if {$clock ne ""} { set shift_clock $clock }
+      set latched 0
     }
     if {$kind eq "block"} {
       set pin [string map {scan_in scan_out} [[$object getMTerm] getName]]
@@ -273,6 +331,9 @@ if {$chained != $scan_flops} {
 # RESULT
 puts [format "check_floorplan %s: utilization %.3f, aspect %.3f, %d macros, widest tile channel %.2f um, %d chains with %d flops" \
   $design $utilization $aspect [llength $macros] $widest_channel $chains $chained]
+foreach chain [lsort -integer [array names chain_clocks]] {
+  puts "chain $chain shifts on [join $chain_clocks($chain) {, then }]"
+}
 foreach text $misses { puts "MISS $text" }
 if {[llength $misses]} {
   puts "check_floorplan $design: [llength $misses] misses"
