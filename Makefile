@@ -14,6 +14,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 # REFERENCE MODEL AND CASES
 model-test:
@@ -64,7 +65,8 @@ early-signoff:
 floorplan-check: tile-check top-check
 
 SLACK_REPORTS ?= build/wmf_tile/reports/5_place_summary.txt build/wmf_tile/reports/final_summary.txt \
-                 build/wmf_top/reports/5_place_summary.txt build/wmf_top/reports/final_summary.txt
+                 build/wmf_top/reports/5_place_summary.txt build/wmf_top/reports/final_summary.txt \
+                 build/wmf_top_eco/reports/final_summary.txt
 
 slack-check:
 	python3 flow/check_slack.py $(SLACK_REPORTS)
@@ -74,10 +76,14 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) cases-check
 	$(MAKE) bump-sources-check
+	$(MAKE) bump-sources-check BUMP_CONFIG=signoff/wmf_top_eco.toml
 	$(MAKE) bench-signoff
+	$(MAKE) eco-bench BENCH_CHECKS=lock,design,bench
 	$(MAKE) flow
+	$(MAKE) eco
 	$(MAKE) early-signoff
 	$(MAKE) floorplan-check
+	$(MAKE) eco-floorplan
 	$(MAKE) slack-check
 	$(MAKE) equiv
 	$(MAKE) scan

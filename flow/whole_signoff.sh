@@ -57,6 +57,14 @@ if step flow "grep -h -e '^make: \*\*\*' | head -3" $MAKE flow THREADS=$THREADS;
 fi
 echo "flow: $(( ($(date +%s) - start) / 60 )) min" >> $logs/times.txt
 
+# RELEASE 1.1 ECO
+# The patched copy is synthesized and the change is made on the routed top.
+start=$(date +%s)
+if step eco "grep -h -e '^make: \*\*\*' -e '^cells added' -e '^nets rerouted' | head -4" $MAKE eco THREADS=$THREADS; then
+  record PASS "wmf_top_eco.final" "$(slack_figure build/wmf_top_eco/reports/final_summary.txt)"
+fi
+echo "eco: $(( ($(date +%s) - start) / 60 )) min" >> $logs/times.txt
+
 # SIGN-OFF COMMAND
 # Tile before top: the top's run reads the tile's views and its verdict.
 signoff_figure() {
@@ -71,19 +79,36 @@ signoff_figure() {
        /^SIGNOFF / { verdict = $1 " " $2 }
        END { printf "%s, %s, %s, %s", verdict == "" ? "no verdict" : verdict, setup, hold, power }'
 }
-for level in wmf_tile wmf_top; do
+# The top and the ECO read the tile's views and verdict, and go side by
+# side once the tile is signed off.
+run_signoff() {
+  local level=$1 start status=0 figure
   start=$(date +%s)
-  status=0
   $SIGNOFF run signoff/$level.toml -j $SIGNOFF_JOBS $SIGNOFF_FLAGS --out build/signoff/$level \
     > $logs/signoff.$level.log 2>&1 || status=$?
   figure=$(signoff_figure < $logs/signoff.$level.log)
   if [ $status -eq 0 ] && [ "${figure%%,*}" = "SIGNOFF PASS" ]; then
-    record PASS signoff.$level "$figure"
+    echo "PASS signoff.$level $figure" > $logs/signoff.$level.line
   else
-    record FAIL signoff.$level "exit $status, $figure ($logs/signoff.$level.log)"
+    echo "FAIL signoff.$level exit $status, $figure ($logs/signoff.$level.log)" > $logs/signoff.$level.line
   fi
   echo "signoff $level: $(( ($(date +%s) - start) / 60 )) min" >> $logs/times.txt
-done
+}
+signoff_line() {
+  local verdict name figure
+  read -r verdict name figure < $logs/signoff.$1.line || { record FAIL signoff.$1 "no result"; return; }
+  record "$verdict" "$name" "$figure"
+}
+rm -f $logs/signoff.*.line
+run_signoff wmf_tile
+signoff_line wmf_tile
+run_signoff wmf_top &
+top_job=$!
+run_signoff wmf_top_eco &
+eco_job=$!
+wait $top_job $eco_job
+signoff_line wmf_top
+signoff_line wmf_top_eco
 
 # OWN CHECKS
 step flat-timing "grep -e '^flat timing .*: ' -e 'setup WNS' -e 'hold  WNS' | sed 's/, TNS.*//; s/^flat timing //'" \
@@ -100,6 +125,18 @@ for level in tile top; do
   step vt.$level "grep -h -e '^  [RLS]*VT' -e 'TT leakage' -e '^vt .*: \(PASS\|FAIL\)' | sed 's/^vt [a-z_]*: //'" \
     $MAKE vt-$level THREADS=$THREADS
 done
+# The same checks on the ECO'd top, with the patched sources.
+step eco.flat-timing "grep -e '^flat timing .*: ' -e 'setup WNS' -e 'hold  WNS' | sed 's/, TNS.*//; s/^flat timing //'" \
+  $MAKE eco-flat-timing THREADS=$THREADS
+step eco.scan "grep -h -e '^chain' -e 'SCAN' | sed 's/, .*bits arrived//' | sort | uniq -c | sed 's/^ *//'" \
+  $MAKE eco-scan THREADS=$THREADS
+step eco.four-state "grep -h -e '^PASS' -e '^FAIL' | awk '{print \$1, \$2}'" $MAKE eco-xcheck SIM_THREADS=$THREADS
+step eco.equiv "grep -h '^equiv .*: \(PASS\|FAIL\)'" $MAKE eco-equiv THREADS=$THREADS
+step eco.floorplan "grep -h -e '^check_floorplan .*: [a-z]' -e '^chain' -e '^MISS' | sed 's/^check_floorplan [a-z_]*: //'" \
+  $MAKE eco-floorplan THREADS=$THREADS
+step eco.vt "grep -h -e '^  [RLS]*VT' -e 'TT leakage' -e '^vt .*: \(PASS\|FAIL\)' | sed 's/^vt [a-z_]*: //'" \
+  $MAKE eco-vt THREADS=$THREADS
+
 # The flow's own slack at each stage, against the rows of signoff/pending.
 status=0
 $MAKE slack-check > $logs/flow-slack.log 2>&1 || status=$?

@@ -45,6 +45,24 @@ def commit():
     return head + ("-dirty" if changes.strip() else "")
 
 
+def scan_summary(path):
+    """Chain count and lengths from a level's scan definition."""
+    if not os.path.exists(path):
+        raise SystemExit(f"manifest: {path} is missing")
+    count = None
+    lengths = []
+    with open(path) as channel:
+        for line in channel:
+            words = line.split()
+            if len(words) == 2 and words[0] == "chains":
+                count = int(words[1])
+            elif len(words) == 2 and words[0] == "length":
+                lengths.append(words[1])
+    if count is None or len(lengths) != count:
+        raise SystemExit(f"manifest: {path} gives {count} chains and {len(lengths)} lengths")
+    return f"{count} chains of {' '.join(lengths)} flops"
+
+
 def write(folder, released):
     revision = commit()
     short = revision[:12] + ("-dirty" if revision.endswith("-dirty") else "")
@@ -62,6 +80,10 @@ def write(folder, released):
         "",
         f"commit {revision}",
         f"spef {SPEF_CORNER}",
+    ]
+    for level in LEVELS:
+        lines.append(f"scan {level}: {scan_summary(os.path.join(folder, level, level + '.scan'))}")
+    lines += [
         "",
         "Made from the released databases:",
     ]
