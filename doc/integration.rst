@@ -196,6 +196,19 @@ The ring itself (command and reply frames, registers, commit) is given in
 the interface note (Ring, Registers, Commit), which is the contract for
 the ring master.
 
+Release 1.1 adds one read-only register pair, ``OUT_STALLS`` at 0x0C (low
+half) and 0x0D (high half), which the release's interface note gives under
+Registers. It counts the cycles with ``refined_out_valid`` high and
+``refined_out_ready`` low, is cleared by the core reset and is copied by the
+``CONTROL`` bit 1 snapshot with the other four counters. Like them it lags
+the pins by one cycle, so a snapshot taken in core cycle ``n`` holds the
+events up to cycle ``n - 2``, and ``PIXELS_OUT + OUT_STALLS`` is the number
+of cycles with ``refined_out_valid`` high since the core reset. Software
+that sees fewer than 691 Mpx/s reads ``STALLS`` and ``OUT_STALLS`` from one
+snapshot: the first counts cycles held at flow-in, the second cycles held
+by the consumer. Release 1.0 reads 0x0C and 0x0D as 0. The ports, the
+timing budgets and the tile are the same in both releases.
+
 Configuration sequence
 ----------------------
 
@@ -214,6 +227,27 @@ Test
 Scan is full, with four chains at the top. Each top chain passes through
 the six chains of three tiles and then through a quarter of the top's own
 flops. The scan files give each chain's ports, length, clock and order.
+Release 1.1 puts its 66 new flops into chain 1, which runs on ``clk``
+alone, so only that chain's length changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.0
+     - release 1.1
+   * - 0
+     - 19,511
+     - 19,511
+   * - 1
+     - 19,511
+     - 19,577
+   * - 2
+     - 19,511
+     - 19,511
+   * - 3
+     - 19,512
+     - 19,512
 
 .. list-table::
    :header-rows: 1
