@@ -97,7 +97,7 @@ proc nearest_net {nets x y} {
 
 proc released_output {name pin} {
   global block
-  set inst [$block findInst $name]
+  set inst [$block findInst [db_name $name]]
   if {$inst eq "NULL"} { error "eco: no released cell $name" }
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} { error "eco: $name/$pin drives no net" }
@@ -141,6 +141,16 @@ set widened_nets {}
 # as new, as the output of a released cell, or as a port. New registers
 # are created as their scan twins, as the release's scan swap made them.
 source $build/cone_patch.tcl
+
+# The database keeps a bus bit's brackets escaped in a cell's name, as the
+# netlist reader wrote them, and so must every new name, or the DEF and
+# netlist written from it name the cell as a bus.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+set eco_new_registers [lmap name $eco_new_registers { db_name $name }]
+set eco_widened_registers [lmap name $eco_widened_registers { db_name $name }]
+set eco_cells [lmap entry $eco_cells { lreplace $entry 0 0 [db_name [lindex $entry 0]] }]
 set twins [dict create {*}$SCAN_FLOPS]
 set new_cells {}
 set later {}
@@ -207,9 +217,9 @@ new_cell NAND2xp33_ASAP7_75t_R eco_read_high_n [list A [patch_net eco_read_selec
 
 set widened_bits 0
 foreach register $eco_widened_registers {
-  regexp {read_data\[(\d+)\]} $register -> bit
-  set low [[[$block findInst "u_regs.out_stalls_snapshot\[$bit\]\$_DFF_P_"] findITerm QN] getNet]
-  set high [[[$block findInst "u_regs.out_stalls_snapshot\[[expr {$bit + 16}]\]\$_DFF_P_"] findITerm QN] getNet]
+  if {![regexp {read_data\\?\[(\d+)\\?\]} $register -> bit]} { error "eco: $register is no read data bit" }
+  set low [[[$block findInst [db_name "u_regs.out_stalls_snapshot\[$bit\]\$_DFF_P_"]] findITerm QN] getNet]
+  set high [[[$block findInst [db_name "u_regs.out_stalls_snapshot\[[expr {$bit + 16}]\]\$_DFF_P_"]] findITerm QN] getNet]
   new_cell OAI22xp33_ASAP7_75t_R eco_read_term_$bit [list A1 [patch_net eco_read_low_n_y] A2 $low \
     B1 [patch_net eco_read_high_n_y] B2 $high Y [patch_net eco_read_term_${bit}_y]]
   set data_pin [[$block findInst $register] findITerm D]
