@@ -23,8 +23,11 @@ a copy of the sources under ``build/wmf_top_eco/src``:
        ``wmf_counter`` with its snapshot and the two read addresses in the
        register block, and the wire between them in the top
    * - ``tb.patch``
-     - the top testbench's runs ``out_stalls``, ``out_stalls_carry`` and
-       ``out_stalls_reset``, and ``OUT_STALLS`` in its counter checks
+     - ``OUT_STALLS`` in the top testbench's counter checks, and three
+       cases appended to existing runs, after their release 1.0 part:
+       a back-pressure hold of exactly 1,000 cycles read with no other
+       ring write in between (``backpressure``), the 16-bit carry
+       (``ring``) and a core reset in mid-traffic (``reset_core``)
    * - ``doc.patch``
      - the register table and counter notes of the interface document, and
        a Counters section in the specification
@@ -32,7 +35,9 @@ a copy of the sources under ``build/wmf_top_eco/src``:
 The event is built from flops, ``valid_delayed & !result_sent``, so no new
 path starts at a port, and the counter lags the pins by the same cycle as
 ``PIXELS_OUT``. The reference model does not model the registers and is not
-changed.
+changed. The sign-off allows a bench twelve runs and release 1.0 uses all
+twelve, so the new cases are phases of existing runs rather than runs of
+their own.
 
 The ECO stage, its sign-off configuration and its record are described in
 the README's Release 1.1 section.
