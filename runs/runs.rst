@@ -246,3 +246,36 @@ Each level's own record in this folder gives the paths and the causes.
      - 0
      - tile 4,143, top 3,001
      - ``release.rst``
+   * - top, ECO
+     - development tree before 7cfadde
+     - release 1.1 ECO stage on release 1.0's final top, six variants of
+       cone source, anchor and locking, judged by the stage's extracted
+       slack; none closed (-201.7 to +0.5 ps)
+     - -201.7 to +0.5
+     - not recorded
+     - incremental, not recorded
+     - not recorded
+     - not recorded
+     - ``wmf_top_eco.rst``
+   * - top, ECO
+     - 7cfadde
+     - first sign-off run of the ECO'd top: new cells named with plain
+       brackets, read as bus bits in the written DEF and netlist; 148
+       nets without parasitics, power stopped
+     - +2.3 / 0
+     - -2.5
+     - incremental, no congestion markers
+     - 0
+     - 3,049
+     - ``wmf_top_eco.rst``
+   * - top, ECO
+     - 68646cd
+     - ECO stage and final stage with the counter built with its event
+       entering last, released cells locked throughout and the new flops
+       inside chain 1: cells added 399, moved 0, resized 24, removed 0
+     - +3.0 / 0
+     - +3.9
+     - incremental, no congestion markers
+     - 0
+     - 3,049
+     - ``wmf_top_eco.rst``
