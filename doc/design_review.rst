@@ -227,3 +227,76 @@ layouts, and changed the plan's checks and the specification.
        bench's runs) and states the resets in test and shift mode.
      - Top bench runs ``reset_core`` and ``reset_test_mode``.
      - covered, both pass
+
+Release 1.1 change review
+-------------------------
+
+The OUT_STALLS change (README, Release 1.1) was reviewed against the
+requirements, the plan's section on it and the released design before
+the ECO was written. The status column gives what the ECO's sign-off run
+and the project's checks on the ECO'd top gave in the release 1.1 run
+from a clean clone of commit ``53b220a`` (``runs/release_1_1.rst``,
+``runs/wmf_top_eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - E1
+     - Most leaves around the register block are gated. A counter flop on
+       a ``u_record_gate`` leaf steps only on a ring write, so 1,000
+       cycles of back-pressure read back as 0.
+     - high
+     - The ECO classes each leaf by what drives it through buffers and
+       hooks counter and event flops to leaves that reach ``clk`` with no
+       gate, and snapshot flops only to ``u_snapshot_gate``'s leaves.
+     - Equivalence of the ECO'd netlist with the patched RTL (sign-off
+       and ``make eco-equiv``); the ``backpressure`` run's hold of 1,000
+       cycles read with no other ring write between.
+     - covered, passes: equivalence proved (sign-off rtl and equiv, ``make eco-equiv``); the ``backpressure`` run reads 1,000 exactly
+   * - E2
+     - Resynthesizing the read multiplexer for 0x0C and 0x0D sweeps
+       release cells, which the frozen placement check fails.
+     - high
+     - The old cone reads 0 at both addresses, so each read data bit takes
+       the old cone ORed with the new address terms, and no released cell
+       is removed.
+     - The ECO sign-off's frozen check with placement kept.
+     - covered, passes: frozen placement 0 changes, cells removed 0
+   * - E3
+     - New flops appended after the ``ring_clk`` shifter at the end of
+       chain 0 see its output change inside their hold window.
+     - medium
+     - The new flops go into chain 1, which runs on ``clk`` alone, ahead
+       of its flop nearest to them.
+     - The scan shift simulation through every chain of the ECO'd netlist
+       (``make eco-scan``), and the floorplan check's chain order against
+       each cell's clock (``make eco-floorplan``), seen to fail on a chain
+       0 that ends on a ``clk`` flop (``make eco-floorplan-fault``).
+     - covered, passes: all four chains flushed (chain 1 of 19,577); chain order passed; the fault case fails
+   * - E4
+     - An ECO configuration that keeps the release's design description
+       tests the old RTL, so the bench and mutants never exercise the new
+       register.
+     - medium
+     - The ECO has its own design description, which names the patched
+       copy of the RTL, bench and specification.
+     - The ECO's sign-off run (rtl, bench, coverage, mutants, gatesim).
+     - covered, passes: 12 runs, coverage 99.7%, mutants 30 of 30 and 17 of 20 on the patched copy
+   * - E5
+     - An event flop on ``refined_out_valid & !refined_out_ready`` is a new
+       port register that needs hold buffers, and buffers added after
+       detailed routing have no wires.
+     - low
+     - The event is ``valid_delayed & !result_sent``, both flops, and the
+       ECO repairs between incremental global route start and end, before
+       detailed routing.
+     - The ECO stage's router and slack lines; the sign-off's routing and
+       hold checks.
+     - covered, passes: router 0 violations; hold +2.4 ps at FF, on a released port path

@@ -41,3 +41,20 @@ their own.
 
 The ECO stage, its sign-off configuration and its record are described in
 the README's Release 1.1 section.
+
+Weaknesses
+----------
+
+Two faulty versions of the patched RTL were run against the patched bench
+as probes, outside the sign-off's mutants, and both pass it. They are
+listed, not mended by changing the design:
+
+- A counter whose carry into bit 16 lands one cycle after the low half
+  wraps. The bench's carry case reads ``OUT_STALLS`` from a snapshot taken
+  after the carry has settled, so the one cycle in which the two halves
+  disagree is never snapshotted.
+- A ``valid_delayed`` that keeps loading ``refined_out_valid`` while the
+  core reset is held instead of clearing. ``refined_out_valid`` is itself
+  cleared by that reset, so after the reset's first cycle the two versions
+  hold the same value; they differ only for a one-cycle reset, which the
+  interface document's minimum reset length of 8 ``clk`` cycles excludes.
