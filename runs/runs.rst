@@ -279,3 +279,27 @@ Each level's own record in this folder gives the paths and the causes.
      - 0
      - 3,049
      - ``wmf_top_eco.rst``
+   * - top, ECO
+     - 68646cd
+     - record run of the ECO's sign-off with ``--only``: every check but
+       coverage, mutants, gatesim, equiv, rtl, crossings, macros, DRC,
+       LVS, rebuilt, levels and faults; all passed, and its main figures
+       went into ``signoff.csv`` (commit 86e4713)
+     - +1.9 / 0
+     - +2.4
+     - incremental, no congestion markers
+     - 0
+     - 3,052
+     - ``wmf_top_eco.rst``
+   * - both, ECO
+     - 53b220a
+     - release 1.1 run: ``make signoff`` with ``--release`` and ``make
+       handoff`` from a clean clone; SIGNOFF PASS for the tile, the top
+       and the ECO'd top, every project check passing on both tops, views
+       of the ECO'd top read back (100 min)
+     - tile +7.7 / 0, top +3.7 / 0, ECO'd top +1.9 / 0
+     - tile +6.2, top +2.4, ECO'd top +2.4
+     - as release 1.0; ECO incremental
+     - 0
+     - tile 4,143, top 3,001, ECO'd top 3,052
+     - ``release_1_1.rst``
