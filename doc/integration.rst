@@ -226,7 +226,8 @@ Test
 
 Scan is full, with four chains at the top. Each top chain passes through
 the six chains of three tiles and then through a quarter of the top's own
-flops. The scan files give each chain's ports, length, clock and order.
+flops. The scan files give each chain's ports, length, clock and order, and
+name the commit they were written at.
 Release 1.1 puts its 66 new flops into chain 1, which runs on ``clk``
 alone, so only that chain's length changes:
 

@@ -57,3 +57,36 @@ the manifest and the constraints read-back failed:
 
 The release run's own ``make handoff`` from a clean clone is recorded in
 ``release.rst``.
+
+Commit in the scan files
+------------------------
+
+From release 1.1 on, each ``LEVEL.scan`` names the commit it was written
+at, and the manifest check holds it to the commit of ``MANIFEST.txt``.
+The scan read-back regenerates the file with the commit that the file
+names, so that only the chains are compared there. ``make handoff
+THREADS=4`` on the build of release 1.1 (the work tree then held this
+change uncommitted, hence ``-dirty``) gave:
+
+.. code-block:: text
+
+   handoff-check PASS manifest MANIFEST.txt: 23 files listed, commit 6b6c7b379853e3ee17d78268eaffa9df81b2e0e9-dirty
+   handoff-check PASS wmf_tile scan wmf_tile.scan: 6 chains of 1036 1036 1036 1036 1036 1037 flops, commit 6b6c7b379853e3ee17d78268eaffa9df81b2e0e9-dirty
+   handoff-check PASS wmf_top scan wmf_top.scan: 4 chains of 19511 19577 19511 19512 flops, commit 6b6c7b379853e3ee17d78268eaffa9df81b2e0e9-dirty
+
+To see the new check fail, the views were copied, the commit line of
+``wmf_top.scan`` was set to forty zeros and its manifest entry was given
+the edited file's size and sum, so that only the commit was wrong. The
+manifest check then failed on it. With the commit line also deleted
+from ``wmf_tile.scan``, both the manifest check and that file's scan
+read-back failed:
+
+.. code-block:: text
+
+   handoff-check FAIL manifest MANIFEST.txt: 23 files listed, commit 6b6c7b379853e3ee17d78268eaffa9df81b2e0e9-dirty
+     wmf_top.scan names commit 0000000000000000000000000000000000000000, the manifest 6b6c7b379853e3ee17d78268eaffa9df81b2e0e9-dirty
+   handoff-check FAIL manifest MANIFEST.txt: 23 files listed, commit 6b6c7b379853e3ee17d78268eaffa9df81b2e0e9-dirty
+     wmf_tile/wmf_tile.scan differs from its entry
+     manifest: /tmp/hf/wmf_tile/wmf_tile.scan names no commit
+     wmf_top.scan names commit 0000000000000000000000000000000000000000, the manifest 6b6c7b379853e3ee17d78268eaffa9df81b2e0e9-dirty
+   handoff-check FAIL wmf_tile scan wmf_tile.scan: differs from the chains traced in the netlist

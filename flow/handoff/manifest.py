@@ -2,8 +2,9 @@ import argparse
 import hashlib
 import os
 import re
-import subprocess
 import sys
+
+from revision import commit
 
 LEVELS = ("wmf_tile", "wmf_top")
 # The router's extraction has one RC model, which every timing corner uses.
@@ -39,28 +40,27 @@ def describe(level, name):
     raise SystemExit(f"manifest: {level}/{name} is no hand-off view")
 
 
-def commit():
-    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    changes = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
-    return head + ("-dirty" if changes.strip() else "")
-
-
 def scan_summary(path):
     """Chain count and lengths from a level's scan definition."""
     if not os.path.exists(path):
         raise SystemExit(f"manifest: {path} is missing")
     count = None
+    revision = None
     lengths = []
     with open(path) as channel:
         for line in channel:
             words = line.split()
             if len(words) == 2 and words[0] == "chains":
                 count = int(words[1])
+            elif len(words) == 2 and words[0] == "commit":
+                revision = words[1]
             elif len(words) == 2 and words[0] == "length":
                 lengths.append(words[1])
     if count is None or len(lengths) != count:
         raise SystemExit(f"manifest: {path} gives {count} chains and {len(lengths)} lengths")
-    return f"{count} chains of {' '.join(lengths)} flops"
+    if revision is None:
+        raise SystemExit(f"manifest: {path} names no commit")
+    return f"{count} chains of {' '.join(lengths)} flops", revision
 
 
 def write(folder, released):
@@ -82,7 +82,10 @@ def write(folder, released):
         f"spef {SPEF_CORNER}",
     ]
     for level in LEVELS:
-        lines.append(f"scan {level}: {scan_summary(os.path.join(folder, level, level + '.scan'))}")
+        summary, scan_revision = scan_summary(os.path.join(folder, level, level + ".scan"))
+        if scan_revision != revision:
+            raise SystemExit(f"manifest: {level}.scan was written at {scan_revision}, the views at {revision}")
+        lines.append(f"scan {level}: {summary}")
     lines += [
         "",
         "Made from the released databases:",
@@ -99,11 +102,15 @@ def write(folder, released):
 
 
 def verify(folder):
-    """Sums of every listed file against the file, and no file left out."""
+    """Sums of every listed file against the file, no file left out, and
+    scan files written at the manifest's commit."""
     with open(os.path.join(folder, "MANIFEST.txt")) as channel:
         listed = {}
+        revision = None
         for line in channel:
             words = line.split()
+            if len(words) == 2 and words[0] == "commit":
+                revision = words[1]
             if len(words) >= 7 and words[0] in LEVELS:
                 listed[words[-1]] = (int(words[-4]), words[-3])
     present = {f"{level}/{name}" for level in LEVELS for name in os.listdir(os.path.join(folder, level))}
@@ -114,8 +121,18 @@ def verify(folder):
         full = os.path.join(folder, path)
         if os.path.getsize(full) != size or sha256(full) != digest:
             faults.append(f"{path} differs from its entry")
+    if revision is None:
+        faults.append("MANIFEST.txt names no commit")
+    for level in LEVELS:
+        try:
+            scan_revision = scan_summary(os.path.join(folder, level, level + ".scan"))[1]
+        except SystemExit as error:
+            faults.append(str(error))
+            continue
+        if scan_revision != revision:
+            faults.append(f"{level}.scan names commit {scan_revision}, the manifest {revision}")
     verdict = "FAIL" if faults or not listed else "PASS"
-    print(f"handoff-check {verdict} manifest MANIFEST.txt: {len(listed)} files listed")
+    print(f"handoff-check {verdict} manifest MANIFEST.txt: {len(listed)} files listed, commit {revision}")
     for fault in faults:
         print(f"  {fault}")
     return not faults and listed

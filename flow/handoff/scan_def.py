@@ -4,6 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "tests", "scan"))
 import chains  # noqa: E402
+from revision import commit  # noqa: E402
 
 MODES = [
     ("shift", {"scan_en": 1, "test_mode": 1}),
@@ -64,6 +65,17 @@ design = chains.load(args.netlist, args.top)
 design.link(macros)
 count = chains.chain_count(design)
 
+# COMMIT
+# A written file names the checkout's commit. The read-back takes the
+# commit from the file, since it may run later, and the manifest check
+# holds it to the views' commit.
+revision = commit()
+if args.compare:
+    with open(args.compare) as channel:
+        listed = channel.read()
+    named = [line.split()[1] for line in listed.splitlines() if len(line.split()) == 2 and line.split()[0] == "commit"]
+    revision = named[0] if len(named) == 1 else "none"
+
 lines = [
     f"# Scan chains of {args.top}, traced from {args.source}.",
     "# Elements are listed from scan_in to scan_out. A flop's output pin is the one",
@@ -72,6 +84,7 @@ lines = [
     "# netlist's without the Verilog escape.",
     "",
     f"design {args.top}",
+    f"commit {revision}",
     f"chains {count}",
     "scan_enable scan_en",
     "test_mode test_mode",
@@ -117,13 +130,11 @@ for chain in range(count):
     lines.append("end")
 
 text = "\n".join(lines) + "\n"
-summary = f"{count} chains of {' '.join(lengths)} flops"
+summary = f"{count} chains of {' '.join(lengths)} flops, commit {revision}"
 
 # READ-BACK
 # The file must be exactly what the netlist gives today.
 if args.compare:
-    with open(args.compare) as channel:
-        listed = channel.read()
     same = listed == text
     print(f"handoff-check {'PASS' if same else 'FAIL'} {args.top} scan {os.path.basename(args.compare)}: "
           + (summary if same else "differs from the chains traced in the netlist"))
