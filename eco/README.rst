@@ -26,8 +26,9 @@ a copy of the sources under ``build/wmf_top_eco/src``:
      - ``OUT_STALLS`` in the top testbench's counter checks, and three
        cases appended to existing runs, after their release 1.0 part:
        a back-pressure hold of exactly 1,000 cycles read with no other
-       ring write in between (``backpressure``), the 16-bit carry
-       (``ring``) and a core reset in mid-traffic (``reset_core``)
+       ring write in between (``backpressure``), the 16-bit carry with a
+       snapshot of the edge on which it happens (``ring``) and a core
+       reset in mid-traffic (``reset_core``)
    * - ``doc.patch``
      - the register table and counter notes of the interface document, and
        a Counters section in the specification
@@ -46,15 +47,20 @@ Weaknesses
 ----------
 
 Two faulty versions of the patched RTL were run against the patched bench
-as probes, outside the sign-off's mutants, and both pass it. They are
-listed, not mended by changing the design:
+as probes, outside the sign-off's mutants:
 
 - A counter whose carry into bit 16 lands one cycle after the low half
-  wraps. The bench's carry case reads ``OUT_STALLS`` from a snapshot taken
-  after the carry has settled, so the one cycle in which the two halves
-  disagree is never snapshotted.
+  wraps. It passed the first version of the bench, whose carry case read
+  ``OUT_STALLS`` only after the carry had settled. The carry case now ends
+  with a snapshot aimed at the edge on which the low half wraps, and the
+  probe fails there (``OUT_STALLS reads 00000000 in the snapshot of the
+  carry's edge``). The aim needs the two clocks to repeat within 20,000
+  ``clk`` cycles (667 ring cycles at 0.667 ns). At a ``clk`` period for
+  which they do not, the case fails as not aimed.
 - A ``valid_delayed`` that keeps loading ``refined_out_valid`` while the
   core reset is held instead of clearing. ``refined_out_valid`` is itself
   cleared by that reset, so after the reset's first cycle the two versions
-  hold the same value; they differ only for a one-cycle reset, which the
+  hold the same value. They differ only for a one-cycle reset, which the
   interface document's minimum reset length of 8 ``clk`` cycles excludes.
+  This probe still passes the bench and is listed, not mended by changing
+  the design.

@@ -198,7 +198,7 @@
      ring_write(CONTROL, 16'h0002);
      check_counters("after width14");
      in_then = pixels_in;
-@@ -1792,6 +1815,214 @@
+@@ -1792,6 +1815,437 @@
      run_case("defaults");
    endtask
  
@@ -327,6 +327,229 @@
 +    configure(0);
 +    hold_first_result(0, 40);
 +    snapshot_expect(32'd40, "40 stalled cycles after a core reset");
++
++    aim_out_stalls_carry();
++  endtask
++
++  // Snapshot sent from the next ring negedge, with STALLS stepping on
++  // every edge. The edge that STALLS shows is returned with the bench's
++  // OUT_STALLS count on it, and so is the edge on which that count carried
++  // into bit 16. Either edge is -1 when it is not found.
++  task automatic timed_snapshot(output longint sent, output longint shown, output longint carried,
++                                output logic [31:0] stalls, output logic [31:0] value,
++                                output longint want);
++    logic [15:0] read [4];
++    longint      seen [512][5];
++    longint      replied;
++    longint      count;
++    longint      previous;
++    int          found;
++
++    ring_write(CONTROL, 16'h0002);
++    sent = ring_sent_cycle;
++    replied = ring_reply_cycle;
++    seen = history;
++    for (int r = 0; r < 4; r++)
++      ring_read(STALLS + 8'(r), read[r]);
++    stalls = {read[1], read[0]};
++    value = {read[3], read[2]};
++
++    shown = -1;
++    carried = -1;
++    want = -1;
++    found = 0;
++    if (replied - sent + 8 > 500) begin
++      fail($sformatf("OUT_STALLS snapshot took %0d cycles to reply", replied - sent));
++      return;
++    end
++    for (longint c = sent - 4; c <= replied + 4; c++) begin
++      count = seen[c % 512][4] - seen[c % 512][1];
++      previous = seen[(c - 1) % 512][4] - seen[(c - 1) % 512][1];
++      if (seen[c % 512][3] == longint'(stalls)) begin
++        shown = c;
++        want = count;
++        found++;
++      end
++      if (carried < 0 && count % 65536 == 0 && previous % 65536 == 65535)
++        carried = c;
++    end
++    if (found != 1) begin
++      shown = -1;
++      want = -1;
++    end
++  endtask
++
++  // CARRY ON THE SNAPSHOT'S EDGE
++  // The edge that a snapshot shows moves with the phase of ring_clk
++  // against clk, so it cannot be picked by when the command starts. The
++  // aimed command is sent a whole number of both periods after a reference
++  // snapshot instead (667 ring cycles at 0.667 ns), which puts it exactly
++  // that many core cycles after the reference's edge.
++  task automatic aim_out_stalls_carry();
++    longint core_ps;
++    longint ring_ps;
++    longint repeat_ring;
++    longint repeat_core;
++    longint target;
++    longint start;
++    longint held_before;
++    bit     held;
++    longint mark;
++    longint sent;
++    longint shown;
++    longint carried;
++    longint lead;
++    longint reference_ring;
++    longint reference_sent;
++    longint aim;
++    longint early;
++    longint stalled;
++    longint want;
++    logic [31:0] stalls;
++    logic [31:0] value;
++    realtime edge_time;
++
++    // Clock repeat
++    @(posedge clk);
++    edge_time = $realtime;
++    @(posedge clk);
++    core_ps = longint'(($realtime - edge_time) * 1000.0);
++    @(posedge ring_clk);
++    edge_time = $realtime;
++    @(posedge ring_clk);
++    ring_ps = longint'(($realtime - edge_time) * 1000.0);
++    repeat_ring = 1;
++    while (repeat_ring < 1000 && repeat_ring * ring_ps % core_ps != 0)
++      repeat_ring++;
++    if (repeat_ring < 600)
++      repeat_ring *= (600 + repeat_ring - 1) / repeat_ring;
++    repeat_core = repeat_ring * ring_ps / core_ps;
++    if (repeat_ring * ring_ps % core_ps != 0 || repeat_core > 20000) begin
++      fail($sformatf("OUT_STALLS carry not aimed: clocks of %0d ps and %0d ps do not repeat within 20000 core cycles",
++                     core_ps, ring_ps));
++      return;
++    end
++
++    // Half of the way to the carry with flow-in idle, so that STALLS is
++    // far from its own carry when the snapshot is aimed
++    target = (output_stalls() / 65536 + 1) * 65536;
++    load_case("defaults");
++    configure(0);
++    hold_first_result(0, target - 32768);
++
++    // Hold a frame's first result with the next frame's first pixel
++    // waiting, so that STALLS and OUT_STALLS both step on every edge
++    load_case("defaults");
++    append_case("defaults");
++    start = cycle;
++    held_before = output_stalls();
++    sink_hold = 1'b1;
++    fork
++      begin
++        send_frame(0);
++        send_frame(1);
++        drive_idle();
++      end
++      begin
++        held = 1'b1;
++        while (!(in_frame == 1 && in_first && flow_in_valid && flow_in_ready === 1'b0
++                 && output_stalls() > held_before)) begin
++          @(posedge clk);
++          if (cycle - start > 4000) begin
++            fail("OUT_STALLS carry not aimed: no result held with the next frame waiting");
++            held = 1'b0;
++            break;
++          end
++        end
++        if (held) begin
++          aim = -1;
++          core_cycles(20);
++
++          // Edges from a ring negedge to the snapshot of a command sent
++          // from it
++          @(negedge ring_clk);
++          mark = cycle;
++          timed_snapshot(sent, shown, carried, stalls, value, want);
++          if (shown < 0)
++            fail("OUT_STALLS carry not aimed: STALLS does not step on every edge of the hold");
++          else if (value != 32'(want))
++            fail($sformatf("during the hold: OUT_STALLS snapshot %0d, the bench counted %0d", value, want));
++          lead = shown - mark;
++
++          // Reference, placed so that the carry falls a few edges before
++          // the aimed edge if the hold goes on uninterrupted
++          if (shown >= 0) begin
++            do
++              @(negedge ring_clk);
++            while (target - output_stalls() > lead + repeat_core - 6);
++            reference_ring = ring_cycle;
++            timed_snapshot(reference_sent, shown, carried, stalls, value, want);
++            if (shown < 0)
++              fail("OUT_STALLS carry not aimed: STALLS does not step on every edge of the hold");
++            else if (value != 32'(want))
++              fail($sformatf("before the carry: OUT_STALLS snapshot %0d, the bench counted %0d", value, want));
++            else
++              aim = shown + repeat_core;
++          end
++
++          // Single results let through until the carry lands on the aim.
++          // Each one delays the carry by an edge, and the count must resume
++          // on the next edge, so another result must already be waiting.
++          while (aim >= 0) begin
++            @(posedge clk);
++            #(period_ns * 0.25);
++            early = aim - (cycle + target - output_stalls());
++            if (early == 0)
++              break;
++            if (early < 0 || early > 64) begin
++              fail($sformatf("OUT_STALLS carry not aimed: the held count carries on edge %0d, the aim is %0d",
++                             aim - early, aim));
++              aim = -1;
++              break;
++            end
++            sink_hold = 1'b0;
++            @(posedge clk);
++            #(period_ns * 0.25);
++            sink_hold = 1'b1;
++            stalled = output_stalls();
++            core_cycles(31);
++            #(period_ns * 0.25);
++            if (output_stalls() - stalled != 31) begin
++              fail("OUT_STALLS carry not aimed: no result waiting behind the one let through");
++              aim = -1;
++            end
++          end
++
++          // Aimed snapshot
++          if (aim >= 0) begin
++            do
++              @(negedge ring_clk);
++            while (ring_cycle < reference_ring + repeat_ring);
++            mark = ring_cycle;
++            timed_snapshot(sent, shown, carried, stalls, value, want);
++            if (mark != reference_ring + repeat_ring || sent != reference_sent + repeat_core)
++              fail($sformatf("OUT_STALLS carry not aimed: command sent on cycle %0d, want %0d",
++                             sent, reference_sent + repeat_core));
++            else if (shown < 0)
++              fail("OUT_STALLS carry not aimed: STALLS does not step on every edge of the hold");
++            else if (shown != aim)
++              fail($sformatf("OUT_STALLS carry not aimed: STALLS %0d shows edge %0d, the aim is %0d",
++                             stalls, shown, aim));
++            else if (carried != aim)
++              fail($sformatf("OUT_STALLS carry not aimed: the bench's count carried on edge %0d, the aim is %0d",
++                             carried, aim));
++            else if (value != 32'(want))
++              fail($sformatf("OUT_STALLS reads %h in the snapshot of the carry's edge %0d, want %h",
++                             value, aim, 32'(want)));
++            else
++              $display("OUT_STALLS carry: STALLS %0d shows edge %0d, %0d after the reference, on which OUT_STALLS reads %h",
++                       stalls, aim, repeat_core, value);
++          end
++        end
++        sink_hold = 1'b0;
++      end
++    join
++    wait_outputs(4000);
 +  endtask
 +
 +  task automatic run_out_stalls_reset();
@@ -413,7 +636,7 @@
    // WATCHDOG
    initial begin
      longint limit;
-@@ -1850,14 +2081,24 @@
+@@ -1850,14 +2304,24 @@
          stall_percent = 0;
          eof_hold = 0;
          run_boundary();
@@ -466,14 +689,15 @@
     * - ``reset_ring``
       - ring resets around a command's last bit while frames stream
     * - ``reset_both``
-@@ -85,7 +91,24 @@
+@@ -85,7 +91,40 @@
       - the resets in func, in test mode and in shift (below)
     * - ``ring``
       - reset values, unused and read-only addresses, width clamping,
 -       ignored commands, counters and snapshots
 +       ignored commands, counters and snapshots, then the ``OUT_STALLS``
 +       carry phase: the count after 65,535, 65,536 and 65,538 held cycles,
-+       then cleared by a core reset
++       cleared by a core reset, and a snapshot aimed at the edge on which
++       the lower half wraps (below)
 +
 +The sign-off allows twelve runs, so the three ``OUT_STALLS`` phases run
 +at the end of ``backpressure``, ``reset_core`` and ``ring``. For debugging
@@ -489,6 +713,21 @@
 +apart. In the ``OUT_STALLS`` and reset phases ``STALLS`` and
 +``OUT_STALLS`` step on every edge while the snapshot is taken, and all
 +five counters must match the same edge.
++
++The carry phase ends with a snapshot of the one edge on which the lower
++half of ``OUT_STALLS`` wraps, because a carry into bit 16 that comes an
++edge late shows on no other edge. A result is held with the next frame's
++first pixel waiting, so ``STALLS`` and ``OUT_STALLS`` both step on every
++edge and ``STALLS`` gives the edge that a snapshot shows. ``STALLS`` is
++kept half a wrap away from its own carry by a first hold with flow-in
++idle. The edge on which the core takes a command depends on the phase of
++``ring_clk`` against ``clk``, so the aimed command is sent a whole number
++of both periods after a reference snapshot (667 ring cycles, which are
++10,000 cycles of ``clk`` at 0.667 ns) and shows the edge exactly that many
++cycles after the reference's. Single results are then let through until
++the held count wraps on that edge. The run fails if the aim cannot be
++shown, and fails on ``OUT_STALLS`` if it reads other than 0x0001_0000 on
++the aimed edge.
  
  In ``reset_test_mode`` each reset is measured in func and then with
  ``test_mode`` at 1, where the bypass must take exactly two edges off each
