@@ -235,7 +235,7 @@ The OUT_STALLS change (README, Release 1.1) was reviewed against the
 requirements, the plan's section on it and the released design before
 the ECO was written. The status column gives what the ECO's sign-off run
 and the project's checks on the ECO'd top gave in the release 1.1 run
-from a clean clone of commit ``53b220a`` (``runs/release_1_1.rst``,
+from a clean clone of commit ``0bbdb95`` (``runs/release_1_1.rst``,
 ``runs/wmf_top_eco.rst``).
 
 .. list-table::

@@ -2,10 +2,10 @@ Release 1.1 run
 ===============
 
 ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` and then
-``make handoff THREADS=4``, from a clean clone of commit 53b220a with an
-empty ``HOME``, on a 15-core machine with 47 GB: 100 min for the
-sign-off (flow 6 min, ECO 1 min, tile sign-off 5 min, the top's and the
-ECO'd top's sign-off side by side, 71 and 75 min, own checks the rest)
+``make handoff THREADS=4``, from a clean clone of commit 0bbdb95 with an
+empty ``HOME``, on a 15-core machine with 47 GB: 104 min for the
+sign-off (flow 5 min, ECO 1 min, tile sign-off 6 min, the top's and the
+ECO'd top's sign-off side by side, 74 and 78 min, own checks the rest)
 and 1 min for the hand-off. The three sign-off runs gave SIGNOFF PASS
 under the release bars, with the lock check comparing the locked limits
 and the record check comparing each one's figures with
@@ -14,10 +14,32 @@ and the record check comparing each one's figures with
 the same lines as in ``wmf_tile_signoff.txt`` and
 ``wmf_top_signoff.txt``.
 
-A first start of the same run, from a clone in a folder where the locked
-limits cannot be found, was stopped after 43 minutes once its lock check
-read N/A; the run here is its restart from a clone where the lock check
-runs.
+The ECO's bench check notes that its twelve runs took 43 s in all,
+against the 40 s beyond which the sign-off calls gatesim and mutants
+slow; the aimed carry snapshot added one wrap of the counter (about
+46 us of simulated time) to the ``ring`` run. The check passed, and
+gatesim and mutants passed, ending 585 s and 1,106 s into the run.
+
+Earlier release 1.1 run
+-----------------------
+
+A first release run of the same flow, from a clean clone of commit
+53b220a, gave every line below with the same figures. Two things were
+then mended before this run, neither of which touches the RTL, the
+scripts of the layout or the constraints:
+
+- The hand-off's scan files gave each chain's length but not the commit
+  they were written at (only the manifest named it). They now carry a
+  ``commit`` line, which the manifest check holds to the manifest's
+  commit (4b10441, ``handoff.rst``).
+- A counter whose carry into bit 16 lands one edge late passed the ECO's
+  bench. The ``ring`` run's carry phase now ends with a snapshot aimed at
+  the edge on which the lower half wraps, and that counter fails it
+  (0bbdb95, ``eco/README.rst``).
+
+A start of the first run from a clone in a folder where the locked limits
+cannot be found was stopped after 43 minutes once its lock check read
+N/A, and restarted from a clone where the lock check runs.
 
 Whole sign-off lines
 --------------------
@@ -107,7 +129,7 @@ Hand-off
 --------
 
 ``make handoff`` wrote the 23 files of the manifest, stamped with commit
-53b220a, with the top's views, netlist, parasitics and GDS from the ECO'd
+0bbdb95, with the top's views, netlist, parasitics and GDS from the ECO'd
 top and the tile's from release 1.0's tile, and its read-back passed
 every line. Its lines that differ from release 1.0's hand-off
 (``handoff.rst``: 322 cells in the top's GDS, chain 1 of 19,511 flops, 190
@@ -117,10 +139,12 @@ inserts again at the end):
 
 .. code-block:: text
 
-   scan wmf_top: 4 chains of 19511 19577 19511 19512 flops
-   manifest: 23 files, commit 53b220ac396f0e9ae5a9032f6a83a7064ee8b9bc
+   scan wmf_top: 4 chains of 19511 19577 19511 19512 flops, commit 0bbdb95f137b8ff4f6eee98d660e1819fc651bc1
+   manifest: 23 files, commit 0bbdb95f137b8ff4f6eee98d660e1819fc651bc1
+   handoff-check PASS manifest MANIFEST.txt: 23 files listed, commit 0bbdb95f137b8ff4f6eee98d660e1819fc651bc1
    handoff-check PASS wmf_top gds final.gds: top cell wmf_top, 564.192 x 352.620 um, 330 cells, wmf_tile placed 12 times with 228055 shapes as in final.gds
-   handoff-check PASS wmf_top scan wmf_top.scan: 4 chains of 19511 19577 19511 19512 flops
+   handoff-check PASS wmf_tile scan wmf_tile.scan: 6 chains of 1036 1036 1036 1036 1036 1037 flops, commit 0bbdb95f137b8ff4f6eee98d660e1819fc651bc1
+   handoff-check PASS wmf_top scan wmf_top.scan: 4 chains of 19511 19577 19511 19512 flops, commit 0bbdb95f137b8ff4f6eee98d660e1819fc651bc1
    handoff-check PASS wmf_top netlist final.v: linked, 202 masters, 3204861 instances
    handoff-check: PASS
 
@@ -128,8 +152,9 @@ Against the development runs and the README
 -------------------------------------------
 
 The flow's and the ECO stage's lines equal those of the development
-build and of CI's build at commit 68646cd (top final +0.8 / +1.5 ps, ECO
-final +3.0 / +3.9 ps, cells added 399), and the ECO's sign-off figures
-equal those of its record run on the development build (setup +1.9 ps,
-hold +2.4 ps, 262.49 mW). The README's Release 1.1 section gives this
-run's figures.
+build, of CI's build at commit 68646cd and of the first release run at
+53b220a (top final +0.8 / +1.5 ps, ECO final +3.0 / +3.9 ps, cells added
+399). The whole sign-off's lines are those of the first release run,
+word for word, and the ECO's sign-off figures equal those of its record
+run on the development build (setup +1.9 ps, hold +2.4 ps, 262.49 mW).
+The README's Release 1.1 section gives this run's figures.

@@ -293,10 +293,22 @@ Each level's own record in this folder gives the paths and the causes.
      - ``wmf_top_eco.rst``
    * - both, ECO
      - 53b220a
-     - release 1.1 run: ``make signoff`` with ``--release`` and ``make
-       handoff`` from a clean clone; SIGNOFF PASS for the tile, the top
-       and the ECO'd top, every project check passing on both tops, views
-       of the ECO'd top read back (100 min)
+     - first release 1.1 run: ``make signoff`` with ``--release`` and
+       ``make handoff`` from a clean clone; SIGNOFF PASS for the tile, the
+       top and the ECO'd top, every project check passing on both tops,
+       views of the ECO'd top read back (100 min); its scan files named no
+       commit and its bench passed a late carry into bit 16
+     - tile +7.7 / 0, top +3.7 / 0, ECO'd top +1.9 / 0
+     - tile +6.2, top +2.4, ECO'd top +2.4
+     - as release 1.0; ECO incremental
+     - 0
+     - tile 4,143, top 3,001, ECO'd top 3,052
+     - ``release_1_1.rst``
+   * - both, ECO
+     - 0bbdb95
+     - release 1.1 run: as at 53b220a, with the scan files' commit line and
+       the aimed carry snapshot in the ``ring`` run; the same lines and
+       figures, the bench's runs 43 s in all (104 min)
      - tile +7.7 / 0, top +3.7 / 0, ECO'd top +1.9 / 0
      - tile +6.2, top +2.4, ECO'd top +2.4
      - as release 1.0; ECO incremental

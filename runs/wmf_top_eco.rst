@@ -92,7 +92,8 @@ threshold, in place, on the event's path from ``result_sent``.
 
 The sign-off column is the ECO's sign-off run in the release 1.1 run
 (``make signoff`` with ``--release`` from a clean clone of commit
-``53b220a``); its record run on the same layout gave the same figures.
+``0bbdb95``, and the same in the first release run at ``53b220a``); its
+record run on the same layout gave the same figures.
 Release 1.0's own sign-off gave +3.7 ps setup and +2.4 ps hold on the
 database before the ECO (``release.rst``), and did so again in the same
 release 1.1 run.
