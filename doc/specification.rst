@@ -247,6 +247,26 @@ with its test enable on ``scan_en``.
    * - counter snapshots
      - the snapshot bit
 
+Counters
+--------
+
+The five counters of the register block (``PIXELS_IN``, ``PIXELS_OUT``,
+``FRAMES``, ``STALLS`` and, from release 1.1, ``OUT_STALLS``) are each a
+``wmf_counter``. Each counts an event made from flops, one cycle after the
+pins show it, so no counter adds a path from a port. The lower half steps
+on the event and the upper half on the event with a registered flag that
+the lower half is all ones, which keeps each carry chain to 16 bits.
+
+``OUT_STALLS`` counts ``valid_delayed & !result_sent`` in the collector.
+``valid_delayed`` is ``refined_out_valid`` a cycle late, and
+``result_sent`` is ``refined_out_valid & refined_out_ready`` a cycle late,
+so the event is ``refined_out_valid & !refined_out_ready`` of the cycle
+before, with the same lag as ``PIXELS_OUT``. Both therefore add up to the
+cycles with ``refined_out_valid`` high, up to the same snapshot. The
+snapshot registers of all five sit behind ``u_snapshot_gate`` and the
+counters on the ungated clock. Release 1.1 adds ``OUT_STALLS`` as a
+functional change on the routed release 1.0 top (README, Release 1.1).
+
 Clocks, resets and modes
 ------------------------
 

@@ -16,6 +16,7 @@ module wmf_collect (
   input  wire         frame_issued,
   output reg          frame_sent,
   output reg          result_sent,
+  output wire         result_stalled,
 
   // refined-out
   output reg          refined_out_valid,
@@ -149,15 +150,23 @@ module wmf_collect (
     end
   end
 
-  // SENT RESULTS
+  // SENT AND STALLED RESULTS
+  // A stalled cycle is found from flops only, one cycle late, so that no
+  // new path starts at refined_out_ready.
+  reg valid_delayed;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       result_sent <= 1'b0;
       frame_sent <= 1'b0;
+      valid_delayed <= 1'b0;
     end else begin
       result_sent <= refined_out_valid & refined_out_ready;
       frame_sent <= refined_out_valid & refined_out_ready & refined_out_data[26];
+      valid_delayed <= refined_out_valid;
     end
   end
+
+  assign result_stalled = valid_delayed & !result_sent;
 
 endmodule

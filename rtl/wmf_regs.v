@@ -14,6 +14,7 @@ module wmf_regs (
   // events
   input  wire        pixel_taken,
   input  wire        result_sent,
+  input  wire        result_stalled,
   input  wire        frame_sent,
   input  wire        stall,
   input  wire        misplaced_end,
@@ -124,6 +125,7 @@ module wmf_regs (
   wire [31:0] pixels_out;
   wire [31:0] frames;
   wire [31:0] stalls;
+  wire [31:0] out_stalls;
 
   wmf_counter u_pixels_in (
     .clk      (clk),
@@ -153,11 +155,19 @@ module wmf_regs (
     .count    (stalls)
   );
 
+  wmf_counter u_out_stalls (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .event_in (result_stalled),
+    .count    (out_stalls)
+  );
+
   // SNAPSHOTS
   reg [31:0] pixels_in_snapshot;
   reg [31:0] pixels_out_snapshot;
   reg [31:0] frames_snapshot;
   reg [31:0] stalls_snapshot;
+  reg [31:0] out_stalls_snapshot;
   wire       snapshot_clk;
 
   wmf_clock_gate u_snapshot_gate (
@@ -173,11 +183,13 @@ module wmf_regs (
       pixels_out_snapshot <= 32'd0;
       frames_snapshot <= 32'd0;
       stalls_snapshot <= 32'd0;
+      out_stalls_snapshot <= 32'd0;
     end else begin
       pixels_in_snapshot <= pixels_in;
       pixels_out_snapshot <= pixels_out;
       frames_snapshot <= frames;
       stalls_snapshot <= stalls;
+      out_stalls_snapshot <= out_stalls;
     end
   end
 
@@ -213,6 +225,8 @@ module wmf_regs (
       8'h09: other_read = frames_snapshot[31:16];
       8'h0a: other_read = stalls_snapshot[15:0];
       8'h0b: other_read = stalls_snapshot[31:16];
+      8'h0c: other_read = out_stalls_snapshot[15:0];
+      8'h0d: other_read = out_stalls_snapshot[31:16];
       default: begin
         if (access_address[7:3] == 5'b10000) begin
           other_read = {12'd0, spatial_read};

@@ -94,6 +94,7 @@ module wmf_top (
   wire         frame_issued;
   wire         frame_sent;
   wire         result_sent;
+  wire         result_stalled;
 
   wmf_window u_window (
     .clk            (clk),
@@ -245,6 +246,7 @@ module wmf_top (
     .frame_issued      (frame_issued),
     .frame_sent        (frame_sent),
     .result_sent       (result_sent),
+    .result_stalled    (result_stalled),
     .refined_out_valid (refined_out_valid),
     .refined_out_ready (refined_out_ready),
     .refined_out_data  (refined_out_data)
@@ -283,6 +285,7 @@ module wmf_top (
     .read_data      (read_data),
     .pixel_taken    (pixel_taken),
     .result_sent    (result_sent),
+    .result_stalled (result_stalled),
     .frame_sent     (frame_sent),
     .stall          (stall),
     .misplaced_end  (misplaced_end),
