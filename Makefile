@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 export PROJECT_ROOT THREADS
 
 .PHONY: all model-test cases cases-check bump-sources-check bench-signoff early-signoff \
-        floorplan-check slack-check flow ci signoff
+        floorplan-check slack-check flow ci signoff release-1-1-reference
 
 all: flow
 
@@ -14,7 +14,6 @@ include tools/sim.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
-include tools/eco.mk
 
 # REFERENCE MODEL AND CASES
 model-test:
@@ -65,8 +64,7 @@ early-signoff:
 floorplan-check: tile-check top-check
 
 SLACK_REPORTS ?= build/wmf_tile/reports/5_place_summary.txt build/wmf_tile/reports/final_summary.txt \
-                 build/wmf_top/reports/5_place_summary.txt build/wmf_top/reports/final_summary.txt \
-                 build/wmf_top_eco/reports/final_summary.txt
+                 build/wmf_top/reports/5_place_summary.txt build/wmf_top/reports/final_summary.txt
 
 slack-check:
 	python3 flow/check_slack.py $(SLACK_REPORTS)
@@ -76,18 +74,31 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) cases-check
 	$(MAKE) bump-sources-check
-	$(MAKE) bump-sources-check BUMP_CONFIG=signoff/wmf_top_eco.toml
 	$(MAKE) bench-signoff
-	$(MAKE) eco-bench BENCH_CHECKS=lock,design,bench
 	$(MAKE) flow
-	$(MAKE) eco
 	$(MAKE) early-signoff
 	$(MAKE) floorplan-check
-	$(MAKE) eco-floorplan
 	$(MAKE) slack-check
 	$(MAKE) equiv
 	$(MAKE) scan
 	$(MAKE) vt
+
+# RELEASE 1.1 REFERENCE
+# The top's frozen check compares ports, pins, pin order and outline with
+# release 1.1's routed top, which is rebuilt here from its own commit and
+# never committed.
+RELEASE_1_1 := 0bbdb95f137b
+REFERENCE_DIR := build/release_1_1
+
+release-1-1-reference: $(REFERENCE_DIR)/final.def
+
+$(REFERENCE_DIR)/final.def:
+	rm -rf $(REFERENCE_DIR)
+	mkdir -p $(REFERENCE_DIR)/src/build
+	git archive $(RELEASE_1_1) | tar -x -C $(REFERENCE_DIR)/src
+	$(MAKE) -C $(REFERENCE_DIR)/src flow eco THREADS=$(THREADS) > $(REFERENCE_DIR)/build.log 2>&1 || \
+	  { tail -20 $(REFERENCE_DIR)/build.log; exit 1; }
+	cp $(REFERENCE_DIR)/src/build/wmf_top_eco/final.def $@
 
 # WHOLE SIGN-OFF
 # Empties build/, builds both levels to GDS, runs the sign-off command on

@@ -57,13 +57,12 @@ if step flow "grep -h -e '^make: \*\*\*' | head -3" $MAKE flow THREADS=$THREADS;
 fi
 echo "flow: $(( ($(date +%s) - start) / 60 )) min" >> $logs/times.txt
 
-# RELEASE 1.1 ECO
-# The patched copy is synthesized and the change is made on the routed top.
+# RELEASE 1.1 REFERENCE
+# The top's frozen check compares with release 1.1's routed top, rebuilt
+# from its own commit.
 start=$(date +%s)
-if step eco "grep -h -e '^make: \*\*\*' -e '^cells added' -e '^nets rerouted' | head -4" $MAKE eco THREADS=$THREADS; then
-  record PASS "wmf_top_eco.final" "$(slack_figure build/wmf_top_eco/reports/final_summary.txt)"
-fi
-echo "eco: $(( ($(date +%s) - start) / 60 )) min" >> $logs/times.txt
+step release-1.1-reference "grep -h -e '^make: \*\*\*' | head -3" $MAKE release-1-1-reference THREADS=$THREADS
+echo "release 1.1 reference: $(( ($(date +%s) - start) / 60 )) min" >> $logs/times.txt
 
 # SIGN-OFF COMMAND
 # Tile before top: the top's run reads the tile's views and its verdict.
@@ -79,8 +78,6 @@ signoff_figure() {
        /^SIGNOFF / { verdict = $1 " " $2 }
        END { printf "%s, %s, %s, %s", verdict == "" ? "no verdict" : verdict, setup, hold, power }'
 }
-# The top and the ECO read the tile's views and verdict, and go side by
-# side once the tile is signed off.
 run_signoff() {
   local level=$1 start status=0 figure
   start=$(date +%s)
@@ -102,13 +99,10 @@ signoff_line() {
 rm -f $logs/signoff.*.line
 run_signoff wmf_tile
 signoff_line wmf_tile
+
+# The top's run reads the tile's verdict, and the own checks go beside it.
 run_signoff wmf_top &
 top_job=$!
-run_signoff wmf_top_eco &
-eco_job=$!
-wait $top_job $eco_job
-signoff_line wmf_top
-signoff_line wmf_top_eco
 
 # OWN CHECKS
 step flat-timing "grep -e '^flat timing .*: ' -e 'setup WNS' -e 'hold  WNS' | sed 's/, TNS.*//; s/^flat timing //'" \
@@ -125,17 +119,9 @@ for level in tile top; do
   step vt.$level "grep -h -e '^  [RLS]*VT' -e 'TT leakage' -e '^vt .*: \(PASS\|FAIL\)' | sed 's/^vt [a-z_]*: //'" \
     $MAKE vt-$level THREADS=$THREADS
 done
-# The same checks on the ECO'd top, with the patched sources.
-step eco.flat-timing "grep -e '^flat timing .*: ' -e 'setup WNS' -e 'hold  WNS' | sed 's/, TNS.*//; s/^flat timing //'" \
-  $MAKE eco-flat-timing THREADS=$THREADS
-step eco.scan "grep -h -e '^chain' -e 'SCAN' | sed 's/, .*bits arrived//' | sort | uniq -c | sed 's/^ *//'" \
-  $MAKE eco-scan THREADS=$THREADS
-step eco.four-state "grep -h -e '^PASS' -e '^FAIL' | awk '{print \$1, \$2}'" $MAKE eco-xcheck SIM_THREADS=$THREADS
-step eco.equiv "grep -h '^equiv .*: \(PASS\|FAIL\)'" $MAKE eco-equiv THREADS=$THREADS
-step eco.floorplan "grep -h -e '^check_floorplan .*: [a-z]' -e '^chain' -e '^MISS' | sed 's/^check_floorplan [a-z_]*: //'" \
-  $MAKE eco-floorplan THREADS=$THREADS
-step eco.vt "grep -h -e '^  [RLS]*VT' -e 'TT leakage' -e '^vt .*: \(PASS\|FAIL\)' | sed 's/^vt [a-z_]*: //'" \
-  $MAKE eco-vt THREADS=$THREADS
+
+wait $top_job
+signoff_line wmf_top
 
 # The flow's own slack at each stage, against the rows of signoff/pending.
 status=0

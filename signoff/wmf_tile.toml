@@ -6,6 +6,13 @@ synth = "build/wmf_tile/1_synth.v"
 def = "build/wmf_tile/final.def"
 gds = "build/wmf_tile/final.gds"
 
+# Power at the stream run, TT: 15% below release 1.1's 15.47 mW. The
+# lanes' always-clocked pipeline flops took 7.37 mW, and removing about
+# 1,900 of them at 2.24 uW each saves more than the 2.4 mW asked.
+[[goal]]
+figure = "power_mw"
+max = 13.1
+
 # Tile port budgets: 400 ps for the top's launch flop and channel wire,
 # the rest inside the tile to its port flops.
 [[timing.port]]

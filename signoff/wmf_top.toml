@@ -6,6 +6,21 @@ synth = "build/wmf_top/1_synth.v"
 def = "build/wmf_top/final.def"
 gds = "build/wmf_top/final.gds"
 
+# Release 2.0 keeps release 1.1's physical interface, so the SoC's floorplan,
+# bumps and repeater paths stay as they are. The reference is release 1.1's
+# routed top, rebuilt from its own commit by make release-1-1-reference.
+[frozen]
+start = "build/release_1_1/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "pin-compatible with release 1.1; the tiles inside are smaller and placed again"
+
+# Power at the workload, TT: release 1.1 gave 262.49 mW, of which 185.7 mW
+# in the tiles. A tile at 13.1 mW saves 28.5 mW, and 236 mW is 10% below
+# release 1.1.
+[[goal]]
+figure = "power_mw"
+max = 236
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wmf_top.sdc"]
