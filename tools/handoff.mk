@@ -7,9 +7,7 @@ HANDOFF_WORK ?= build/handoff_work
 
 HANDOFF_LEVELS := wmf_tile wmf_top
 
-# Release 1.1's top is the ECO'd database; the tile is release 1.0's.
-# HANDOFF_TOP=build/wmf_top hands off release 1.0.
-HANDOFF_TOP ?= build/wmf_top_eco
+HANDOFF_TOP ?= build/wmf_top
 HANDOFF_BUILD = $(if $(filter wmf_top,$(1)),$(HANDOFF_TOP),build/$(1))
 HANDOFF_RELEASED := $(foreach level,$(HANDOFF_LEVELS),$(foreach file,final.odb final.v final.spef final.gds,$(call HANDOFF_BUILD,$(level))/$(file))) \
   build/wmf_tile/views/wmf_tile.lef $(foreach corner,ss tt ff,build/wmf_tile/views/wmf_tile_$(corner).lib)
