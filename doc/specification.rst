@@ -192,23 +192,37 @@ the candidate's cost.
    * - stage
      - pair unit and lane
      - width
+     - sequencer flag in the cycle that the stage holds
+   * - 0
+     - candidate, neighbours and weights of column ``j``
+     - 24, 120, 30 bits
+     - ``hold_enable`` when ``j`` = 4
    * - 1
-     - component differences
-     - 13 bits each
-   * - 2
-     - absolute values and their sum
+     - ``distance = |cx - nx| + |cy - ny|``, and each lane's copy of the
+       weights
      - 13 bits
-   * - 3, 4
-     - product with the weight
+     -
+   * - 2
+     - ``product = distance * weight``
      - 19 bits
-   * - 5, 6
-     - column sum of five products
+     -
+   * - 3
+     - ``column_sum``, the sum of the five products
      - 22 bits
-   * - 7
-     - accumulate, a one-cycle loop
+     - ``start`` when ``j`` = 0
+   * - 4
+     - ``cost``, accumulated in a one-cycle loop
      - 24 bits
+     - ``capture`` when ``j`` = 4, and ``first_round`` in round 0
 
-The accumulator loop is one 24-bit addition and the start-or-add mux.
+The accumulator loop is one 24-bit addition and the start-or-add mux. It
+starts from ``column_sum`` when stage 3 holds column 0 and adds to it
+otherwise, so ``cost`` holds the round's total in the cycle when stage 4
+holds column 4. In that cycle the argmin captures the five costs together
+with ``candidate_held``, which each lane loads from its stage 0 candidate
+when stage 0 holds column 4 and keeps until the next round's column 4.
+The lanes and the operand flops are clocked while the issue counter runs
+and for four cycles after, until the last column has reached ``cost``.
 Synthesis may retime the pair units' stages, never across that loop or a
 port flop.
 

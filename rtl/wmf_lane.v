@@ -4,19 +4,17 @@ module wmf_lane (
   input  wire         scan_en,
   input  wire         enable,            // a pixel in the costing pipeline
   input  wire         hold_enable,       // stage 0 holds the last column of a round
-  input  wire         keep_enable,       // stage 5 holds the last column of a round
   input  wire [23:0]  candidate,         // before stage 0
   input  wire [119:0] neighbours,        // stage 0, row 0 in 23:0
-  input  wire [29:0]  weights,           // stage 1, row 0 in 5:0
-  input  wire         start,             // stage 6 holds the first column of a round
-  output reg  [23:0]  cost,
-  output reg  [23:0]  cost_candidate
+  input  wire [29:0]  weights,           // stage 0, row 0 in 5:0
+  input  wire         start,             // stage 3 holds the first column of a round
+  output reg  [23:0]  cost,              // stage 4
+  output reg  [23:0]  candidate_held     // the round's candidate, stages 1 to 5
 );
 
   // CLOCK GATES
   wire lane_clk;
   wire hold_clk;
-  wire keep_clk;
 
   wmf_clock_gate u_lane_gate (
     .clk         (clk),
@@ -32,13 +30,6 @@ module wmf_lane (
     .gated_clk   (hold_clk)
   );
 
-  wmf_clock_gate u_keep_gate (
-    .clk         (clk),
-    .enable      (keep_enable),
-    .test_enable (scan_en),
-    .gated_clk   (keep_clk)
-  );
-
   // STAGE 0 CANDIDATE
   reg [23:0] candidate_issued;
 
@@ -46,7 +37,7 @@ module wmf_lane (
     candidate_issued <= candidate;
   end
 
-  // STAGE 2 WEIGHTS
+  // STAGE 1 WEIGHTS
   // Every lane keeps its own copy to keep the fan-out of a weight bit within
   // one lane.
   reg [29:0] lane_weights;
@@ -55,7 +46,7 @@ module wmf_lane (
     lane_weights <= weights;
   end
 
-  // STAGES 1 TO 4 PAIR UNITS
+  // STAGES 1 AND 2 PAIR UNITS
   wire [94:0] products;
 
   genvar row;
@@ -71,25 +62,15 @@ module wmf_lane (
     end
   endgenerate
 
-  // STAGE 5 PAIRWISE SUMS
-  reg [19:0] sum_upper;
-  reg [19:0] sum_middle;
-  reg [18:0] product_lower;
-
-  always @(posedge lane_clk) begin
-    sum_upper <= {1'b0, products[18:0]} + {1'b0, products[37:19]};
-    sum_middle <= {1'b0, products[56:38]} + {1'b0, products[75:57]};
-    product_lower <= products[94:76];
-  end
-
-  // STAGE 6 COLUMN SUM
+  // STAGE 3 COLUMN SUM
   reg [21:0] column_sum;
 
   always @(posedge lane_clk) begin
-    column_sum <= {2'd0, sum_upper} + {2'd0, sum_middle} + {3'd0, product_lower};
+    column_sum <= {3'd0, products[18:0]} + {3'd0, products[37:19]} + {3'd0, products[56:38]}
+                  + {3'd0, products[75:57]} + {3'd0, products[94:76]};
   end
 
-  // STAGE 7 ACCUMULATOR
+  // STAGE 4 ACCUMULATOR
   always @(posedge lane_clk) begin
     if (start)
       cost <= {2'd0, column_sum};
@@ -97,17 +78,11 @@ module wmf_lane (
       cost <= cost + {2'd0, column_sum};
   end
 
-  // CANDIDATE DELAY
-  // The candidate is kept for two more rounds so that it reaches the argmin
-  // together with its cost.
-  reg [23:0] candidate_held;
-
+  // ROUND CANDIDATE
+  // The candidate is held for the round after its own, so that the argmin
+  // takes it together with its cost at stage 4.
   always @(posedge hold_clk) begin
     candidate_held <= candidate_issued;
-  end
-
-  always @(posedge keep_clk) begin
-    cost_candidate <= candidate_held;
   end
 
 endmodule

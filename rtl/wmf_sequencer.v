@@ -11,10 +11,9 @@ module wmf_sequencer #(
   output reg  [3:0] issue_round,
   output wire       costing,        // a pixel in the costing pipeline
   output wire       hold_enable,    // stage 0 holds the last column of a round
-  output wire       keep_enable,    // stage 5 holds the last column of a round
-  output wire       start,          // stage 6 holds the first column of a round
-  output wire       capture,        // stage 7 holds the last column of a round
-  output wire       first_round     // stage 7 holds round 0
+  output wire       start,          // stage 3 holds the first column of a round
+  output wire       capture,        // stage 4 holds the last column of a round
+  output wire       first_round     // stage 4 holds round 0
 );
 
   localparam integer ROUNDS = (25 + LANES - 1) / LANES;
@@ -64,31 +63,30 @@ module wmf_sequencer #(
   end
 
   // CONTROL PIPELINE
-  reg [6:0] stage_valid;
-  reg [6:0] stage_first_column;
-  reg [7:0] stage_last_column;
-  reg [7:0] stage_first_round;
+  reg [3:0] stage_valid;
+  reg [3:0] stage_first_column;
+  reg [4:0] stage_last_column;
+  reg [4:0] stage_first_round;
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      stage_valid <= 7'd0;
-      stage_first_column <= 7'd0;
-      stage_last_column <= 8'd0;
-      stage_first_round <= 8'd0;
+      stage_valid <= 4'd0;
+      stage_first_column <= 4'd0;
+      stage_last_column <= 5'd0;
+      stage_first_round <= 5'd0;
     end else begin
-      stage_valid <= {stage_valid[5:0], issuing};
-      stage_first_column <= {stage_first_column[5:0], issuing && issue_column == 3'd0};
-      stage_last_column <= {stage_last_column[6:0], issuing && issue_column == 3'd4};
-      stage_first_round <= {stage_first_round[6:0], issuing && issue_round == 4'd0};
+      stage_valid <= {stage_valid[2:0], issuing};
+      stage_first_column <= {stage_first_column[2:0], issuing && issue_column == 3'd0};
+      stage_last_column <= {stage_last_column[3:0], issuing && issue_column == 3'd4};
+      stage_first_round <= {stage_first_round[3:0], issuing && issue_round == 4'd0};
     end
   end
 
-  assign costing = issuing || stage_valid != 7'd0;
+  assign costing = issuing || stage_valid != 4'd0;
   assign hold_enable = stage_last_column[0];
-  assign keep_enable = stage_last_column[5];
-  assign start = stage_first_column[6];
-  assign capture = stage_last_column[7];
-  assign first_round = stage_first_round[7];
+  assign start = stage_first_column[3];
+  assign capture = stage_last_column[4];
+  assign first_round = stage_first_round[4];
 
   // The checks hold only after a whole reset of both levels. From a random
   // start the reset pipeline can pulse this tile's reset while the top is

@@ -131,7 +131,6 @@ module wmf_tile #(
   wire result_sent;
   wire costing;
   wire hold_enable;
-  wire keep_enable;
   wire start;
   wire capture;
   wire first_round;
@@ -148,20 +147,17 @@ module wmf_tile #(
     .issue_round  (issue_round),
     .costing      (costing),
     .hold_enable  (hold_enable),
-    .keep_enable  (keep_enable),
     .start        (start),
     .capture      (capture),
     .first_round  (first_round)
   );
 
   // COLUMN OPERANDS
-  // Neighbours are shared by every lane. Their weights follow behind them
-  // to meet the distances at the multipliers, and the last stage of that
-  // delay is inside each lane.
+  // Neighbours are shared by every lane. Their weights meet the distances
+  // at the multipliers one stage later, through a copy inside each lane.
   wire        operand_clk;
   reg [119:0] neighbours;
   reg [29:0]  issued_weights;
-  reg [29:0]  delayed_weights;
 
   wmf_clock_gate u_operand_gate (
     .clk         (clk),
@@ -173,12 +169,11 @@ module wmf_tile #(
   always @(posedge operand_clk) begin
     neighbours <= column_operands[119:0];
     issued_weights <= column_operands[149:120];
-    delayed_weights <= issued_weights;
   end
 
   // LANES
   wire [24*LANES-1:0] costs;
-  wire [24*LANES-1:0] cost_candidates;
+  wire [24*LANES-1:0] round_candidates;
 
   genvar lane;
   generate
@@ -188,13 +183,12 @@ module wmf_tile #(
         .scan_en        (scan_en),
         .enable         (costing),
         .hold_enable    (hold_enable),
-        .keep_enable    (keep_enable),
         .candidate      (candidates[24*lane +: 24]),
         .neighbours     (neighbours),
-        .weights        (delayed_weights),
+        .weights        (issued_weights),
         .start          (start),
         .cost           (costs[24*lane +: 24]),
-        .cost_candidate (cost_candidates[24*lane +: 24])
+        .candidate_held (round_candidates[24*lane +: 24])
       );
     end
   endgenerate
@@ -214,7 +208,7 @@ module wmf_tile #(
     .first_round  (first_round),
     .all_zero     (compute_all_zero),
     .costs        (costs),
-    .vectors      (cost_candidates),
+    .vectors      (round_candidates),
     .final_valid  (final_valid),
     .final_result (final_result),
     .final_taken  (final_taken)
