@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 export PROJECT_ROOT THREADS
 
 .PHONY: all model-test cases cases-check bump-sources-check bench-signoff early-signoff \
-        floorplan-check slack-check flow ci signoff release-1-1-reference
+        floorplan-check slack-check flow ci signoff release-1-1-reference top-pins-check
 
 all: flow
 
@@ -99,6 +99,12 @@ $(REFERENCE_DIR)/final.def:
 	$(MAKE) -C $(REFERENCE_DIR)/src flow eco THREADS=$(THREADS) > $(REFERENCE_DIR)/build.log 2>&1 || \
 	  { tail -20 $(REFERENCE_DIR)/build.log; exit 1; }
 	cp $(REFERENCE_DIR)/src/build/wmf_top_eco/final.def $@
+
+# The top's committed pin table must be what its generator prints from
+# release 1.1's routed top.
+top-pins-check: $(REFERENCE_DIR)/final.def
+	python3 flow/wmf_top/pin_table.py $(REFERENCE_DIR)/final.def > build/pins_release_1_1.tcl
+	tail -n +2 flow/wmf_top/pins_release_1_1.tcl | diff build/pins_release_1_1.tcl -
 
 # WHOLE SIGN-OFF
 # Empties build/, builds both levels to GDS, runs the sign-off command on

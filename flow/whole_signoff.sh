@@ -62,6 +62,7 @@ echo "flow: $(( ($(date +%s) - start) / 60 )) min" >> $logs/times.txt
 # from its own commit.
 start=$(date +%s)
 step release-1.1-reference "grep -h -e '^make: \*\*\*' | head -3" $MAKE release-1-1-reference THREADS=$THREADS
+step top-pins "grep -c '^[<>]' | sed 's/$/ pins differ/'" $MAKE top-pins-check
 echo "release 1.1 reference: $(( ($(date +%s) - start) / 60 )) min" >> $logs/times.txt
 
 # SIGN-OFF COMMAND

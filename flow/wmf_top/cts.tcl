@@ -47,17 +47,18 @@ foreach inst [$block getInsts] {
 # delay is 0 and the derates take 5% of the whole tree each way. The lead
 # should stay under the 5% of the period (33.35 ps) that sign-off allows
 # between port registers and the mean; the routed port flops spread by
-# about 35 ps at SS, so the earliest of them lead by more than asked:
-# 34.2 ps with 30 asked (sign-off run of commit a2a8bab), 36.0 ps by the
-# flow's report with 25 asked, while 20 asked left the flow-in paths
-# 12.5 ps short of setup. Leaves of their own for the port flops, fed
-# beside their neighbours' leaves with no lead, left the flow-in paths
-# 34 ps short of setup at SS with hold at FF 10 ps short, on a tree whose
-# mean arrival was 66 ps later at SS than with this branch (runs of the
-# top's port-path record).
+# about 35 ps at SS, so the earliest of them lead by more than asked. On
+# the release 1.0 tiles 30 was asked (25 led by 36.0 ps there). The smaller
+# tiles of release 2.0 put the register mean later, and with 30 asked the
+# earliest port flop led by 38.1 ps and flow-in missed setup by 10.1 ps at
+# SS; 25 asked, with the input buffers in SLVT, leaves a lead of 29.0 ps
+# and meets both (runs/power_revision.rst). Leaves of their own for the
+# port flops, fed beside their neighbours' leaves with no lead, left the
+# flow-in paths 34 ps short of setup at SS with hold at FF 10 ps short
+# (runs of the top's port-path record).
 set CTS_MAX_SKEW 25
 set CTS_MAX_SLEW 60
-set FLOW_IN_LEAD 30
+set FLOW_IN_LEAD 25
 set REFINED_OUT_LEAD 10
 set CTS_BUFFERS {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L

@@ -29,16 +29,36 @@ lassign [size_of [lindex $tiles 0]] tile_width tile_height
 lassign [size_of [lindex $srams 0]] sram_width sram_height
 
 # OUTLINE
+# The die is release 1.1's, so the SoC keeps its pins and bump sites. The
+# tiles' pitches round down to the placement grid, so no channel is wider
+# than planned, and the tile array must fit the die.
 set site_width 0.054
 set row_height 0.27
-# Tile pitches round down to the placement grid, so no channel is wider than planned.
+lassign $DIE_SIZE die_width die_height
+
+# The tiles' column and result pins lie on their own 48 nm M5 and M4
+# tracks, and must meet the top's tracks in every column and in the
+# orientation of every row. Each pitch therefore comes down from the widest
+# channel, one grid step at a time, until they do: columns by a whole number
+# of tracks, mirrored rows by half a track more than the tile's height.
+set TRACK_PITCH 0.048
+proc nm {value} { expr {round($value * 1000)} }
+set track_nm [nm $TRACK_PITCH]
 set column_pitch [expr {floor(($tile_width + $TILE_CHANNEL) / $site_width) * $site_width}]
+while {[nm $column_pitch] % $track_nm} {
+  set column_pitch [expr {$column_pitch - $site_width}]
+}
 set row_pitch [expr {floor(($tile_height + $TILE_CHANNEL) / $row_height) * $row_height}]
+while {([nm $row_pitch] + [nm $tile_height]) % $track_nm != $track_nm / 2 || (2 * [nm $row_pitch]) % $track_nm} {
+  set row_pitch [expr {$row_pitch - $row_height}]
+  if {$row_pitch < $tile_height + $TILE_CHANNEL / 2} {
+    error "no row pitch within [expr {$TILE_CHANNEL / 2}] um of the widest channel puts a [format %.3f $tile_height] um tile's pins on the tracks"
+  }
+}
 set tiles_height [expr {3 * $row_pitch + $tile_height}]
-set core_height [expr {ceil(($tiles_height + 2 * ($EDGE_MARGIN - $CORE_INSET)) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $CORE_INSET}]
-set core_width [expr {floor(($ASPECT_RATIO * $die_height - 2 * $CORE_INSET) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $CORE_INSET}]
+if {$tiles_height + 2 * $EDGE_MARGIN > $die_height} {
+  error "outline: [format %.1f [expr {$tiles_height + 2 * $EDGE_MARGIN}]] um of height needed, $die_height um given"
+}
 
 set sram_pitch [expr {ceil($sram_width / $site_width) * $site_width}]
 set odd_offset [expr {$sram_pitch + ceil($SRAM_CHANNEL / $site_width) * $site_width}]
@@ -49,7 +69,7 @@ set band_width [expr {4 * $pair_width}]
 set tiles_width [expr {2 * $column_pitch + $tile_width}]
 set needed [expr {2 * $EDGE_MARGIN + $band_width + $BROADCAST_GAP + $tiles_width + $COLLECTOR_BAND}]
 if {$needed > $die_width} {
-  error "outline: [format %.1f $needed] um of width needed, [format %.1f $die_width] um at aspect $ASPECT_RATIO"
+  error "outline: [format %.1f $needed] um of width needed, [format %.1f $die_width] um given"
 }
 
 initialize_floorplan -site $SITE \
@@ -60,6 +80,8 @@ source $PLATFORM_DIR/openRoad/make_tracks.tcl
 puts [format "outline: die %.3f x %.3f um, tile %.3f x %.3f um, macro row %.2f um, gap to tiles %.2f um" \
   $die_width $die_height $tile_width $tile_height $band_width \
   [expr {$die_width - $needed + $BROADCAST_GAP}]]
+puts [format "tiles: pitch %.3f x %.3f um, channels %.3f and %.3f um" \
+  $column_pitch $row_pitch [expr {$column_pitch - $tile_width}] [expr {$row_pitch - $tile_height}]]
 
 # Positions snap to the placement grid, which is also on the manufacturing grid.
 proc on_grid {value step} {
@@ -69,7 +91,6 @@ proc on_grid {value step} {
 # The macros' M4 and M5 pins lie on the kit's 48 nm tracks from their own
 # origin, so each origin is moved up the placement grid to a multiple of the
 # track pitch. The router finds no access to pins off track.
-set TRACK_PITCH 0.048
 proc on_track {value step} {
   set nm [expr {round($value * 1000)}]
   while {$nm % round($::TRACK_PITCH * 1000)} {
@@ -100,8 +121,10 @@ foreach inst $srams {
 # TILES
 # Tile t sits in row t / 3 and column t % 3, row 0 at the south. Odd rows are
 # mirrored so that each pair of rows turns its column pins to one channel.
+# The array stands against the collector band and midway up the die, so
+# that the middle channel meets the refined-out pins.
 set tiles_x [on_track [on_grid [expr {$die_width - $EDGE_MARGIN - $COLLECTOR_BAND - $tiles_width}] $site_width] $site_width]
-set tiles_y [on_track [on_grid $EDGE_MARGIN $row_height] $row_height]
+set tiles_y [on_track [on_grid [expr {($die_height - $tiles_height) / 2}] $row_height] $row_height]
 foreach inst $tiles {
   set name [$inst getName]
   if {![regexp {(\d+)\D*$} $name -> index]} {
@@ -121,29 +144,15 @@ foreach inst [concat $srams $tiles] {
 }
 
 # PINS
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
 # The port pins of each side stand close together, so that their port flops
 # do too and share a few leaves of the clock tree: spread over the whole west
 # edge, the flow-in flops' clock arrivals spread by 40 ps, and the port
-# paths' hold and setup windows with them.
+# paths' hold and setup windows with them. Every signal pin stands where
+# release 1.1 has it, from a table that its generator reads off that
+# release's routed top, and the regions below follow the same spans.
 set middle [expr {$die_height / 2}]
 set west_middle [expr {($EDGE_MARGIN + 20 + $sram_y - 5) / 2}]
-set pin_regions [dict create \
-  west left:[expr {$west_middle - $PORT_PIN_SPAN / 2}]-[expr {$west_middle + $PORT_PIN_SPAN / 2}] \
-  east right:[expr {$middle - $PORT_PIN_SPAN / 2}]-[expr {$middle + $PORT_PIN_SPAN / 2}] \
-  south bottom:[expr {$EDGE_MARGIN + 10}]-[expr {$EDGE_MARGIN + $band_width - 10}]]
-dict for {side patterns} $PIN_SIDES {
-  set_io_pin_constraint -pin_names [port_names $patterns] -region [dict get $pin_regions $side]
-}
-place_pins -hor_layers $PIN_LAYER_HORIZONTAL -ver_layers $PIN_LAYER_VERTICAL -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+source $PIN_TABLE
 
 # REGIONS
 # Each broadcast copy is held to the channel that its six tiles face, the
