@@ -45,14 +45,15 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth
 	@grep -h "\[FLOW-040\]" $(TOP_BUILD)/logs/1_synth.log
 
 # FLOORPLAN
-TOP_FLOORPLAN_IN := $(TOP_BUILD)/1_synth.v flow/$(TOP)/floorplan.tcl $(TOP_COMMON) $(TOP_TILE_VIEWS)
+TOP_FLOORPLAN_IN := $(TOP_BUILD)/1_synth.v flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins_release_1_1.tcl $(TOP_COMMON) \
+  $(TOP_TILE_VIEWS)
 
 $(TOP_BUILD)/stamps/2_floorplan: $(TOP_FLOORPLAN_IN) FORCE
 	$(call top_stamp,$(TOP_FLOORPLAN_IN))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/2_floorplan
 	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TOP)/floorplan.tcl,2_floorplan)
-	@grep -h "^outline" $(TOP_BUILD)/logs/2_floorplan.log
+	@grep -h -e "^outline" -e "^tiles" $(TOP_BUILD)/logs/2_floorplan.log
 
 # POWER GRID
 TOP_PDN_IN := $(TOP_BUILD)/2_floorplan.odb flow/$(TOP)/pdn.tcl $(TOP_COMMON)
