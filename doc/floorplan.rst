@@ -14,23 +14,33 @@ Tile outline
 
 The tile's floorplan sizes its core from the scan-swapped cell area at 68%
 utilization and an aspect of 1.0, then rounds both sides up to two sites
-and two rows:
+and two rows. Release 2.0 removes 1,907 pipeline flops from the tile, so
+its outline was derived again from the new netlist:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
+     - release 1.1
+     - release 2.0
    * - synthesized cells
      - 23,239
+     - 23,431
+   * - registers
+     - 6,217
+     - 4,310
    * - cell area after the scan swap
      - 3,867.4 um2
+     - 3,338.1 um2
    * - core
      - 75.492 x 75.600 um (67.8%)
+     - 70.092 x 70.200 um (67.8%)
    * - die, with a 0.54 um margin
-     - 76.572 x 76.680 um
+     - 76.572 x 76.680 um, 5,871.5 um2
+     - 71.172 x 71.280 um, 5,073.1 um2
    * - placed cells and utilization
      - 24,608 cells, 69.6%
+     - 24,596 cells, 70.0%
 
 Column and configuration pins are on the north edge (M5), result pins on
 the east edge (M4), and clock, reset and scan pins on the west edge (M4).
@@ -39,25 +49,36 @@ Its supply pins are the M6 straps, every 2.7 um.
 Top outline
 -----------
 
-We build the outline from the height of the tile array, because the width
-then has room to spare at 1.6:1. Tile pitches are rounded down to the
-placement grid (0.054 um sites, 0.27 um rows), so no channel is wider than
-12 um:
+The top keeps release 1.1's die of 564.192 x 352.620 um (1.6:1) and every
+signal pin where release 1.1 has it, so the SoC keeps its floorplan, bump
+sites and repeater paths. The pins are placed from a table that
+``flow/wmf_top/pin_table.py`` writes from release 1.1's routed top, and
+``make top-pins-check`` compares the committed table with that database.
+Release 1.1 derived this die from the height of its tile array (four
+76.68 um rows at an 88.56 um pitch, 5 um margins, 1.6 times as wide).
 
-- The row pitch is floor((76.68 + 12) / 0.27) x 0.27 = 88.56 um, which
-  leaves horizontal channels of 11.88 um (44 rows).
-- The column pitch is floor((76.572 + 12) / 0.054) x 0.054 = 88.56 um,
-  which leaves vertical channels of 11.988 um.
-- The tile array is 3 x 88.56 + 76.68 = 342.36 um high and
-  2 x 88.56 + 76.572 = 253.69 um wide.
-- With 5 um margins, rounded up to 1,298 rows of core and a 1.08 um core
-  inset, the die is 352.62 um high.
-- The width is 1.6 x 352.62 = 564.19 um (10,408 sites of core).
+The smaller tiles are placed in the same arrangement. Each pitch comes
+down from the tile plus a 12 um channel until the tiles' pins meet the
+top's 48 nm M4 and M5 tracks in every column and in both row orientations:
 
-The width needed is 5 + 222.91 (macro row) + 20 (least broadcast gap) +
-253.69 (tiles) + 15 (collector band) + 5 = 521.6 um. The 42.6 um left over
-widens the gap between the macro row and the tiles to 62.6 um, where the
-window control and the first broadcast stage sit.
+- The column pitch must be a whole number of sites and of tracks, so it
+  is floor((71.172 + 12) / 0.432) x 0.432 = 82.944 um, with vertical
+  channels of 11.772 um. The first pitch on the site grid alone (83.160
+  um) put the second column's north pins half a track off, and the
+  router found no access to 748 of them.
+- The row pitch is floor((71.28 + 12) / 0.27) x 0.27 = 83.16 um. The tile
+  is a whole number of tracks high and the pitch half a track more, so
+  the mirrored rows' pins land on the tracks too. The horizontal channels
+  are 11.88 um.
+- The array is 3 x 83.16 + 71.28 = 320.76 um high and
+  2 x 82.944 + 71.172 = 237.06 um wide. It stands against the 15 um
+  collector band at the east edge and midway up the die, so that the
+  middle channel meets the refined-out pins as before.
+
+The width needed is 5 + 223.13 (macro row) + 20 (least broadcast gap) +
+237.06 (tiles) + 15 (collector band) + 5 = 505.2 um. The rest widens the
+gap between the macro row and the tiles to 79.0 um (62.6 um in release
+1.1), where the window control and the first broadcast stage sit.
 
 The router needs the macros' pins on its 48 nm tracks, so every macro
 origin is moved up from the placement grid to the next multiple of the
@@ -78,8 +99,8 @@ table gives the placed positions of the routed top.
      - 5.022 to 228.068
      - 181.440 to 348.040
    * - tiles
-     - 290.736 to 544.428
-     - 6.480 to 348.840
+     - 307.152 to 544.212
+     - 17.280 to 338.040
    * - collector band
      - 544.212 to 563.112
      - 1.080 to 351.540
@@ -227,9 +248,9 @@ Power grid
 Placement results
 -----------------
 
-The figures below come from the placed top with the tile's views written
-from its placed database (76.572 x 76.680 um), at SS with ideal clocks in
-functional mode. Slack includes 20 ps of uncertainty and 5% derates.
+The figures below come from the placed top of release 2.0 with the routed
+tile's views, at SS with ideal clocks in functional mode. Slack includes
+20 ps of uncertainty and 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -237,29 +258,12 @@ functional mode. Slack includes 20 ps of uncertainty and 5% derates.
    * - figure
      - value
    * - synthesized cells (tile as a black box)
-     - 9,179
+     - 9,399
    * - placed cells
-     - 17,395 (R 78.5%, L 9.3%, SL 12.2%)
+     - 18,149 (R 71.7%, L 13.1%, SL 15.2%)
    * - cell area
-     - 2,457 um2
+     - 2,521 um2
    * - utilization (cells, taps and macros over the core)
-     - 51.1%
+     - 46.3%
    * - setup WNS, TNS
-     - +56.8 ps, 0 ps
-   * - scan chains
-     - 4 of 860 or 861 top flops, one lockup latch
-   * - global route
-     - 397 mm of wire, no overflow
-
-The placement step takes about 12 s and 0.8 GB with four threads, and each
-of the other layout steps under a second.
-
-Open points
------------
-
-- Figures that depend on the tile are only as good as its present views,
-  which come from its placed database before the tree. They will move when
-  the tile is routed.
-- Hold, the clock tree, routing and static drop have not been run on the
-  top yet. The bump sites are not stated, so the grid has only been checked
-  for connectivity.
+     - +45.6 ps, 0 ps

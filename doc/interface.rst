@@ -547,3 +547,13 @@ Timing budgets
    * - tile inputs and outputs
      - 400 ps at the top
      - 247 ps in the tile after uncertainty, one flop at the pin
+
+Release notes
+-------------
+
+Release 1.1 added ``OUT_STALLS`` (Registers). Release 2.0 changes no
+port, register, transfer rule or budget in this note. Its tiles have a
+shorter costing pipeline, so each result leaves the tile, and the top,
+three core cycles earlier after its window is complete; no rule here
+depends on that time. The rate of one pixel every 25/12 cycles is
+unchanged.

@@ -278,8 +278,9 @@ so the event is ``refined_out_valid & !refined_out_ready`` of the cycle
 before, with the same lag as ``PIXELS_OUT``. Both therefore add up to the
 cycles with ``refined_out_valid`` high, up to the same snapshot. The
 snapshot registers of all five sit behind ``u_snapshot_gate`` and the
-counters on the ungated clock. Release 1.1 adds ``OUT_STALLS`` as a
-functional change on the routed release 1.0 top (README, Release 1.1).
+counters on the ungated clock. Release 1.1 added ``OUT_STALLS`` as a
+functional change on the routed release 1.0 top (README, Release 1.1),
+and release 2.0 builds it with the rest of the RTL.
 
 Clocks, resets and modes
 ------------------------
