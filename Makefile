@@ -14,6 +14,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/glitch.mk
 
 # REFERENCE MODEL AND CASES
 model-test:
