@@ -101,13 +101,13 @@ rm -f $logs/signoff.*.line
 run_signoff wmf_tile
 signoff_line wmf_tile
 
-# The top's run reads the tile's verdict, and the own checks go beside it.
+# The top's run reads the tile's verdict, and the own checks go beside it
+# but for flat timing, which reads the parasitics that the top's run
+# extracts.
 run_signoff wmf_top &
 top_job=$!
 
 # OWN CHECKS
-step flat-timing "grep -e '^flat timing .*: ' -e 'setup WNS' -e 'hold  WNS' | sed 's/, TNS.*//; s/^flat timing //'" \
-  $MAKE flat-timing THREADS=$THREADS
 for level in tile top; do
   step scan.$level "grep -h -e '^chain' -e 'SCAN' | sed 's/, .*bits arrived//' | sort | uniq -c | sed 's/^ *//'" \
     $MAKE scan-$level THREADS=$THREADS
@@ -123,6 +123,8 @@ done
 
 wait $top_job
 signoff_line wmf_top
+step flat-timing "grep -e '^flat timing .*: ' -e 'setup WNS' -e 'hold  WNS' | sed 's/, TNS.*//; s/^flat timing //'" \
+  $MAKE flat-timing THREADS=$THREADS
 
 # The flow's own slack at each stage, against the rows of signoff/pending.
 status=0

@@ -12,21 +12,21 @@ wmf_tile,setup_slack_ns,0.007941
 wmf_tile,synth_cells,23431
 wmf_tile,timed_endpoints,17502
 wmf_tile,wire_length_um,107241
-wmf_top,bench_cycles,75696
+wmf_top,bench_cycles,75690
 wmf_top,bench_mpx_per_s,719.2
-wmf_top,cell_area_um2,3000.8
+wmf_top,cell_area_um2,3158.1
 wmf_top,core_area_um2,196970
 wmf_top,die_area_um2,198945
 wmf_top,excepted_endpoints,192
 wmf_top,exceptions,10
-wmf_top,hold_slack_ns,0.00245
+wmf_top,hold_slack_ns,-0.000674
 wmf_top,max_delays_ns,10.667
 wmf_top,period_ns,0.667
-wmf_top,power_mw,262.393
-wmf_top,setup_slack_ns,0.003741
-wmf_top,synth_cells,9339
-wmf_top,timed_endpoints,19267
-wmf_top,wire_length_um,367342
+wmf_top,power_mw,210.481
+wmf_top,setup_slack_ns,-0.001221
+wmf_top,synth_cells,9379
+wmf_top,timed_endpoints,19531
+wmf_top,wire_length_um,360072
 wmf_top_eco,bench_cycles,75696
 wmf_top_eco,bench_mpx_per_s,719.2
 wmf_top_eco,cell_area_um2,3051.68
