@@ -143,6 +143,6 @@ reason = "the reply is held in core flops while the acknowledge is high and load
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring.reply"]
+from = ["u_ring.command"]
 to = ["scan_out"]
-reason = "the end of scan chain 0 in the ring's shifter reaches scan_out[0], which carries data only in shift mode, where both clocks run from the tester at 10 ns"
+reason = "the end of scan chain 0 in the ring's command shift register reaches scan_out[0], which carries data only in shift mode, where both clocks run from the tester at 10 ns"

@@ -136,15 +136,36 @@ detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 \
 extract_for_timing
 puts [timing_line "surplus removed"]
 
+# FLOW-IN PADS
+# On the routed top of commit 0cfd67f the sign-off read the flow-in paths
+# 2.2 ps slower at SS and 2.4 ps faster at FF than this stage, so they
+# missed hold by 0.7 ps with setup at 0. An SLVT pad grows least from FF to
+# SS, so the hold pads on these paths become SLVT, the hold repair below
+# pads with SLVT buffers only, and hold keeps a larger margin from here on.
+# With 4 ps the flow read hold +4.2 ps and setup +0.7 ps on these paths;
+# 2.8 ps splits that room between the two offsets.
+set flow_in_pads 0
+foreach cell [get_fanout -from [get_ports {flow_in_valid flow_in_data[*]}] -only_cells -flat] {
+  set name [get_full_name $cell]
+  if {![string match hold* $name]} continue
+  replace_cell $name BUFx2_ASAP7_75t_SL
+  incr flow_in_pads
+}
+puts "flow-in hold pads made SLVT: $flow_in_pads"
+set HOLD_MARGIN 2.8
+
 # HOLD FIRST
 # Ends that miss hold, or meet it by less than the margin, are padded even
 # where that costs setup: a setup miss at SS lowers the clock of the slow
 # parts, a hold miss fails every part. On the port paths the two checks
 # leave little room between them, and the repair on routed wires below
 # pads no end whose setup would break, so a hold miss could stay.
+set SLOWER_BUFFERS {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 set total [llength [$block getInsts]]
 global_route -start_incremental
+set_dont_use $SLOWER_BUFFERS
 repair_timing -hold -hold_margin $HOLD_MARGIN -allow_setup_violations
+unset_dont_use $SLOWER_BUFFERS
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/7_eco_hold_drc.rpt -verbose 1 \
@@ -154,7 +175,12 @@ puts [timing_line "hold padded"]
 
 # REPAIR
 # Setup and limits, without breaking hold; routes and extracts again.
+# The tiles' credit outputs run about 250 um to the window logic, through
+# chains of slew buffers; the sign-off read the worst 3.8 ps slower than
+# this stage, so the repair works at its top effort.
+repair_effort top
 repair_routed $SETUP_MARGIN $HOLD_MARGIN
+repair_effort normal
 puts "cells added in repair: [expr {[llength [$block getInsts]] - $total}]"
 
 # REPORT
