@@ -315,3 +315,86 @@ Each level's own record in this folder gives the paths and the causes.
      - 0
      - tile 4,143, top 3,001, ECO'd top 3,052
      - ``release_1_1.rst``
+   * - tile
+     - 8483a80
+     - placement, three forms of the distance stage
+     - -0.4 (four signed sums), +9.9 / 0 (kept)
+     - not timed
+     - not run
+     - not run
+     - 3,725 and 3,443
+     - ``power_revision.rst``
+   * - tile
+     - 8483a80
+     - final; sign-off in the working tree
+     - flow +5.0 / 0; sign-off +7.9 / 0
+     - flow +5.6; sign-off +5.9
+     - 0
+     - 0
+     - 3,581
+     - ``power_revision.rst``
+   * - top
+     - 0cfd67f, before it
+     - routing stopped: tile pins of column 1 half a track off
+     - 
+     - 
+     - 0
+     - DRT-0073, 748 pins
+     - 
+     - ``power_revision.rst``
+   * - top
+     - 0cfd67f, before it
+     - final, release 1.1's tree settings (lead 30 ps)
+     - -10.1 / -170.6
+     - +2.0
+     - 0
+     - 0
+     - 2,998
+     - ``power_revision.rst``
+   * - top
+     - 0cfd67f, runs A, B, C
+     - final, lead 30 ps with SLVT input buffers, 25 ps with them (kept),
+       22 ps without
+     - -179.2, +1.5 / 0, -3.0
+     - +2.5, +1.7, +1.5
+     - 0
+     - 0
+     - 3,156 (B)
+     - ``power_revision.rst``
+   * - both
+     - 0cfd67f
+     - whole sign-off in the working tree (``--record``): tile PASS,
+       top FAIL on slack and one crossing entry
+     - tile +7.9 / 0, top -1.2 (credit path)
+     - tile +5.9, top -0.7 (flow-in)
+     - 0
+     - 0
+     - tile 3,581, top 3,158
+     - ``power_revision.rst``
+   * - top
+     - 9816e59
+     - final, SLVT flow-in hold pads at 4 ps and then 2.8 ps margin
+     - +0.7 / 0 (both)
+     - +4.2, +4.0
+     - 0
+     - 0
+     - 3,163
+     - ``power_revision.rst``
+   * - tile
+     - 9816e59
+     - release run, sign-off with ``--release``
+     - +7.9 / 0
+     - +5.9
+     - 0
+     - 0
+     - 3,581
+     - ``release_2_0.rst``
+   * - top
+     - 9816e59
+     - release run, sign-off with ``--release``
+     - +1.1 / 0
+     - +1.5
+     - 0
+     - 0
+     - 3,162
+     - ``release_2_0.rst``
