@@ -91,8 +91,10 @@ the reference pin. The flow-in and refined-out port flops sit on an early
 branch of the block's tree. The source of flow-in has no pipeline stage
 of its own, so it must be clocked with the port flops' arrival. The
 arrivals below are those that ``make handoff`` writes for each corner
-(``wmf_top_clock_CORNER.txt``), with the router's extraction of the
-released layout.
+(``wmf_top_clock_CORNER.txt``), with the router's extraction of release
+2.0's layout (README, Release 2.0). Against release 1.1 the tiles'
+clock pins are reached about 23 ps earlier at SS, and the flow-in port
+flops lead the registers' mean by 19.4 to 20.5 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -102,25 +104,25 @@ released layout.
      - TT
      - FF
    * - mean of the top's registers, to which the budgets count
-     - 486.1
-     - 377.1
-     - 315.1
+     - 474.8
+     - 366.0
+     - 304.7
    * - flow-in port flops
-     - 462.1 to 469.2
-     - 357.3 to 363.0
-     - 296.1 to 302.9
+     - 454.3 to 455.4
+     - 349.7 to 350.9
+     - 290.6 to 292.1
    * - refined-out port flops
-     - 479.7 to 484.2
-     - 370.0 to 373.1
-     - 306.8 to 309.8
+     - 476.6 to 480.1
+     - 366.7 to 369.5
+     - 305.0 to 308.0
    * - tile clock pins (each tile adds its own tree behind the pin)
-     - 310.3 to 327.5
-     - 242.1 to 252.8
-     - 203.2 to 213.4
+     - 286.2 to 305.0
+     - 227.4 to 240.4
+     - 190.6 to 203.6
    * - SRAM clock pins
-     - 463.1 to 517.8
-     - 358.8 to 399.5
-     - 299.6 to 332.4
+     - 511.8 to 519.1
+     - 386.7 to 399.8
+     - 316.2 to 332.8
 
 Port budgets
 ------------
@@ -209,6 +211,18 @@ snapshot: the first counts cycles held at flow-in, the second cycles held
 by the consumer. Release 1.0 reads 0x0C and 0x0D as 0. The ports, the
 timing budgets and the tile are the same in both releases.
 
+Release 2.0 is a power revision and is pin-compatible with release 1.1:
+the outline (564.192 x 352.620 um), every pin, the pin order, the bump
+sites, the registers and the port budgets are unchanged, and the
+sign-off's frozen check compared the first four with release 1.1's routed
+top. The tile is smaller, 71.172 x 71.280 um (5,073.1 um2) against
+76.572 x 76.680 um (5,871.5 um2), and the twelve tiles stand at pitches
+of 82.944 um in x and 83.160 um in y inside the same outline, with
+channels of 11.772 and 11.880 um. Each result leaves the block three
+core cycles earlier after its window is complete (interface note,
+Release notes); the rate is unchanged. The scan chains are shorter
+(Test), and the hand-off views of both levels are new.
+
 Configuration sequence
 ----------------------
 
@@ -228,8 +242,9 @@ Scan is full, with four chains at the top. Each top chain passes through
 the six chains of three tiles and then through a quarter of the top's own
 flops. The scan files give each chain's ports, length, clock and order, and
 name the commit they were written at.
-Release 1.1 puts its 66 new flops into chain 1, which runs on ``clk``
-alone, so only that chain's length changes:
+Release 1.1 put its 66 new flops into chain 1, which runs on ``clk``
+alone. Release 2.0's tile has 4,310 flops against 6,217, in six chains of
+718 or 719, so every top chain is shorter:
 
 .. list-table::
    :header-rows: 1
@@ -237,18 +252,23 @@ alone, so only that chain's length changes:
    * - chain
      - release 1.0
      - release 1.1
+     - release 2.0
    * - 0
      - 19,511
      - 19,511
+     - 13,806
    * - 1
      - 19,511
      - 19,577
+     - 13,807
    * - 2
      - 19,511
      - 19,511
+     - 13,807
    * - 3
      - 19,512
      - 19,512
+     - 13,807
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +337,7 @@ Current and drop
 ~~~~~~~~~~~~~~~~
 
 The figures below are the sign-off's power and static drop checks of each
-level in the release run (README, Release 1.0), at TT and 0.7 V, with switching activity from the workload run of
+level in release 2.0's run (README, Release 2.0), at TT and 0.7 V, with switching activity from the workload run of
 each level's bench (``stream`` for the tile, ``workload`` for the top,
 1.5 GHz). The activity comes from a run without cell delays, so glitch
 power is left out. The top's figure holds its twelve tiles, each counted
@@ -333,20 +353,21 @@ view.
      - static drop, ``VDD`` / ``VSS``
      - limit
    * - ``wmf_tile``, alone, fed at its M6 pins
-     - 15.47 mW
-     - 22.1 mA
-     - 0.309% / 0.292% (2.16 / 2.04 mV)
+     - 11.09 mW (release 1.1: 15.47 mW)
+     - 15.8 mA
+     - 0.241% / 0.220% (1.69 / 1.54 mV)
      - 0.5%
    * - ``wmf_top``, fed at the bumps above, tiles included
-     - 262.39 mW, of which 185.7 mW in the tiles and 65.5 mW in the SRAMs
-     - 374.8 mA, about 3.6 mA a bump
-     - 1.81% / 1.77% (12.7 / 12.4 mV)
+     - 210.50 mW, of which 133.1 mW in the tiles and 65.4 mW in the SRAMs
+       (release 1.1: 262.49 mW)
+     - 300.7 mA, about 2.9 mA a bump
+     - 1.93% / 2.03% (13.5 / 14.2 mV)
      - 2.5%
 
 The two drops add: the top's analysis gives the drop from the bumps to
 each tile's supply pins, and the tile's own analysis, fed ideally at those
 pins, gives the drop inside it. The worst cell inside a tile therefore
-sees at most the sum, 2.12% on ``VDD`` and 2.06% on ``VSS``, within the 3.0% that the two limits allow
+sees at most the sum, 2.17% on ``VDD`` and 2.25% on ``VSS``, within the 3.0% that the two limits allow
 together. The top's worst points lie at SRAM and clock-buffer pins, not
 at a tile, so the sum overstates the drop at any one tile.
 
@@ -354,7 +375,7 @@ What is not signed off
 ----------------------
 
 Both levels pass their whole sign-off runs and the project's own checks
-(see the README, Release 1.0). The following lie outside what those runs
+(see the README, Release 2.0). The following lie outside what those runs
 judge, and the SoC team should know them:
 
 - The SRAMs' timing view is typical-only. The SS and FF figures of every
