@@ -300,3 +300,59 @@ from a clean clone of commit ``0bbdb95`` (``runs/release_1_1.rst``,
      - The ECO stage's router and slack lines; the sign-off's routing and
        hold checks.
      - covered, passes: router 0 violations; hold +2.4 ps at FF, on a released port path
+
+Release 2.0 power recovery review
+---------------------------------
+
+The power revision (README, Release 2.0) was reviewed against the
+requirements, the plan's section on it and the released RTL, floorplan
+scripts and records before the RTL was changed. The status column gives
+what the release 2.0 run from a clean clone of its commit gave
+(``runs/release_2_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - P1
+     - With the cost captured at stage 4, ``candidate_held`` holds the
+       round's candidate in the capture cycle, so ``cost_candidate`` and
+       ``u_keep_gate`` (120 flops and 5 gates a tile) serve no function.
+     - medium
+     - Both are removed and the argmin takes ``candidate_held``. The
+       specification's costing table gives every sequencer flag's stage.
+     - The locked benches at both levels, equivalence, and the mutant
+       run's survivors with their argument (``tb/README.rst``).
+     - covered, passes: tile bench 8 of 8 runs and top bench 12 of 12
+       on the RTL and on the synthesized and routed netlists, equivalence
+       at both levels; survivors tile #26 and top #91, #97, #109, listed
+   * - P2
+     - Changing ``wmf_weight`` to align the weights either deepens its
+       stage one, which missed setup at placement, or moves the
+       right-border credit from cycle 15 to the limit of 16.
+     - low
+     - ``delayed_weights`` is removed instead, and ``lane_weights`` is
+       stage 1. ``wmf_weight`` and the credit timing are unchanged.
+     - The tile bench's credit-bound assertion and ``stream`` spacing;
+       the tile's placed and routed timing.
+     - covered, passes: the tile bench with its credit-bound
+       assertion; tile setup +9.9 ps at placement, +7.9 ps at sign-off
+   * - P3
+     - A top derived from the smaller tile (522.3 x 326.4 um) would move
+       the flow-in pin window, drop a bump column and rebuild the port
+       clock branch, so the SoC would have to re-floorplan and re-close.
+     - medium
+     - The top keeps release 1.1's outline, pins, pin order and bump
+       sites, and the smaller tiles are placed inside with channels of at
+       most 12 um.
+     - The sign-off's frozen check against release 1.1's routed top
+       (ports, pins, pin order, outline); ``make top-pins-check``; the
+       floorplan check's channels.
+     - covered, passes: frozen check 0 changes in ports, pins, pin
+       order and outline; 0 pins differ; widest channel 11.88 um
