@@ -367,7 +367,12 @@ Against the development runs
 The flow's lines (tile final +5.0 / +5.6 ps, top final +0.7 / +4.0 ps,
 placement +9.9 and +45.6 ps) equal those of the development build of
 commit 9816e59. The tile's sign-off figures equal those of its record
-run in the working tree at 8483a80 (+7.9 / +5.9 ps, 11.087 mW); the top's
-record in ``signoff.csv`` is from the working tree at 0cfd67f, whose
-figures the record check compared within its tolerances. The README's
+run in the working tree at 8483a80 (+7.9 / +5.9 ps, 11.087 mW). The
+top's record in ``signoff.csv`` that this run compared with was from the
+working tree at 0cfd67f (setup -1.2 ps, hold -0.7 ps, 210.48 mW), within
+the record check's tolerances. Its slack figures have since been renewed
+from the development build of 9816e59 (``signoff run signoff/wmf_top.toml
+--only slack --record``), which read setup +1.1 ps and hold +1.5 ps as
+the release run did; the rows of release 1.1's ECO'd top, whose
+configuration the head no longer holds, were dropped. The README's
 Release 2.0 section gives this run's figures.

@@ -19,26 +19,11 @@ wmf_top,core_area_um2,196970
 wmf_top,die_area_um2,198945
 wmf_top,excepted_endpoints,192
 wmf_top,exceptions,10
-wmf_top,hold_slack_ns,-0.000674
+wmf_top,hold_slack_ns,0.001527
 wmf_top,max_delays_ns,10.667
 wmf_top,period_ns,0.667
 wmf_top,power_mw,210.481
-wmf_top,setup_slack_ns,-0.001221
+wmf_top,setup_slack_ns,0.001106
 wmf_top,synth_cells,9379
 wmf_top,timed_endpoints,19531
 wmf_top,wire_length_um,360072
-wmf_top_eco,bench_cycles,75696
-wmf_top_eco,bench_mpx_per_s,719.2
-wmf_top_eco,cell_area_um2,3051.68
-wmf_top_eco,core_area_um2,196970
-wmf_top_eco,die_area_um2,198945
-wmf_top_eco,excepted_endpoints,192
-wmf_top_eco,exceptions,10
-wmf_top_eco,hold_slack_ns,0.002435
-wmf_top_eco,max_delays_ns,10.667
-wmf_top_eco,period_ns,0.667
-wmf_top_eco,power_mw,262.488
-wmf_top_eco,setup_slack_ns,0.001896
-wmf_top_eco,synth_cells,9436
-wmf_top_eco,timed_endpoints,19531
-wmf_top_eco,wire_length_um,371699
