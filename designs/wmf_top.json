@@ -19,6 +19,7 @@
     "rtl/wmf_collect.v",
     "rtl/wmf_ring.v",
     "rtl/wmf_counter.v",
+    "rtl/wmf_revision.v",
     "rtl/wmf_regs.v",
     "rtl/wmf_top.v"
   ],

@@ -284,6 +284,12 @@ Registers
      - 1920
      - line width in pixel pairs, 11 bits; a write below 4 stores 4 and
        above 1920 stores 1920
+   * - 0x03
+     - ``REVISION``
+     - R
+     - 0x2100
+     - bits 15:8 the base release (0x21), bits 7:0 the metal revision
+       (0x00); from release 2.1, read-only and fixed by the layout
    * - 0x04, 0x05
      - ``PIXELS_IN``
      - R
@@ -325,7 +331,15 @@ Registers
 Other addresses read as 0 and ignore writes. The five counters are 32
 bits, wrap, and are cleared by the core reset. A snapshot copies all five
 into the registers that the ring reads, in one core cycle. Release 1.0
-has no ``OUT_STALLS``, and reads 0x0C and 0x0D as 0.
+has no ``OUT_STALLS``, and reads 0x0C and 0x0D as 0. Releases before 2.1
+read 0x03 as 0.
+
+``REVISION`` holds no flops. Each of its bits comes from a tie cell, so a
+read returns the same value in every state, also straight after either
+reset, and a write to 0x03 changes nothing. Its high byte names the base
+layers (0x21 for release 2.1) and its low byte counts the metal-only
+changes made on them (0x00 for the base itself). Software should compare
+the whole 16 bits.
 
 Every counter counts its event one cycle after the event is seen at the
 pins, so a snapshot taken in core cycle ``n`` holds the events of cycles
@@ -551,7 +565,8 @@ Timing budgets
 Release notes
 -------------
 
-Release 1.1 added ``OUT_STALLS`` (Registers). Release 2.0 changes no
+Release 1.1 added ``OUT_STALLS`` (Registers), and release 2.1 added
+``REVISION`` at 0x03. Release 2.0 changes no
 port, register, transfer rule or budget in this note. Its tiles have a
 shorter costing pipeline, so each result leaves the tile, and the top,
 three core cycles earlier after its window is complete; no rule here

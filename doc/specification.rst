@@ -282,6 +282,37 @@ counters on the ungated clock. Release 1.1 added ``OUT_STALLS`` as a
 functional change on the routed release 1.0 top (README, Release 1.1),
 and release 2.0 builds it with the rest of the RTL.
 
+Revision
+--------
+
+``REVISION`` (0x03) reads 0x2100 in release 2.1. ``wmf_revision``, beside
+the register block, holds one pair of kit tie cells for each of its 16
+bits, a tie-high and a tie-low, and draws the bit's net from the one that
+gives its value. The read multiplexer takes the 16 nets like any other
+read term, two cycles after the address, as for the other registers.
+
+Both cells of every pair are kept through synthesis and layout, and
+synthesis must not fold the constant into the read logic. A later change
+made in metal only can then move any bit's net to the other cell of its
+pair. The base release byte is 0x21 for release 2.1, and the metal
+revision byte starts at 0x00 and counts up with each metal-only change.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for changes made in metal only.
+The layout adds them, so the RTL has none. A group holds, for each of its
+sets, two inverters, two buffers, two NAND2, two NOR2, one AOI22, one
+OAI22, one XOR2, one XNOR2 and two flops of the scan flop type (SDFHx1),
+all RVT, and tie-low cells of its own, one for every eight inputs. Every
+spare input is tied low, the outputs are open, and the flops' clock, data,
+scan enable and scan input are tied, so the spares take leakage only.
+They belong to no scan chain and to no clock gate's branch.
+
+Spare instances are named ``spare_GROUP_MEMBER`` (``spare_r1c2_xor0``).
+The floorplan note gives the groups' places and their share of the cell
+area.
+
 Clocks, resets and modes
 ------------------------
 

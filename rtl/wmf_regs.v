@@ -20,6 +20,9 @@ module wmf_regs (
   input  wire        misplaced_end,
   input  wire        frame_active,
 
+  // revision
+  input  wire [15:0] revision,
+
   // commit
   input  wire        commit_start,
   input  wire        commit_active,
@@ -217,6 +220,7 @@ module wmf_regs (
     case (access_address)
       8'h01: other_read = {13'd0, end_misplaced, frame_active, commit_pending | commit_active};
       8'h02: other_read = {5'd0, line_width};
+      8'h03: other_read = revision;
       8'h04: other_read = pixels_in_snapshot[15:0];
       8'h05: other_read = pixels_in_snapshot[31:16];
       8'h06: other_read = pixels_out_snapshot[15:0];

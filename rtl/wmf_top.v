@@ -274,6 +274,13 @@ module wmf_top (
     .read_data      (read_data)
   );
 
+  // REVISION
+  wire [15:0] revision;
+
+  wmf_revision u_revision (
+    .revision (revision)
+  );
+
   wmf_regs u_regs (
     .clk            (clk),
     .rst_n          (logic_rst_n),
@@ -290,6 +297,7 @@ module wmf_top (
     .stall          (stall),
     .misplaced_end  (misplaced_end),
     .frame_active   (frame_active),
+    .revision       (revision),
     .commit_start   (commit_start),
     .commit_active  (commit_active),
     .commit_pending (commit_pending),

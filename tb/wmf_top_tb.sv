@@ -77,6 +77,7 @@ module wmf_top_tb;
   localparam logic [7:0] CONTROL    = 8'h00;
   localparam logic [7:0] STATUS     = 8'h01;
   localparam logic [7:0] LINE_WIDTH = 8'h02;
+  localparam logic [7:0] REVISION   = 8'h03;
   localparam logic [7:0] PIXELS_IN  = 8'h04;
   localparam logic [7:0] PIXELS_OUT = 8'h06;
   localparam logic [7:0] FRAMES     = 8'h08;
@@ -85,9 +86,13 @@ module wmf_top_tb;
   localparam logic [7:0] RANGE_LUT  = 8'h40;
   localparam logic [7:0] SPATIAL    = 8'h80;
 
+  localparam logic [15:0] REVISION_VALUE = 16'h2100;  // release 0x21, metal revision 0x00
+
   function automatic logic [15:0] reset_value(input int address);
     if (address == LINE_WIDTH)
       return 16'd1920;
+    if (address == REVISION)
+      return REVISION_VALUE;
     if (address >= RANGE_LUT && address < RANGE_LUT + 64)
       return 16'(63 - (address - RANGE_LUT));
     case (address)
@@ -924,6 +929,7 @@ module wmf_top_tb;
     ring_expect(CONTROL, 16'h0000, "CONTROL after reset");
     ring_expect(STATUS, 16'h0000, "STATUS after the reset commit");
     ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH after reset");
+    ring_expect(REVISION, REVISION_VALUE, "REVISION after reset");
     for (int a = PIXELS_IN; a <= OUT_STALLS + 1; a++)
       ring_expect(8'(a), 16'h0000, "counter snapshot after reset");
     // Range entries on every address bit and both ends, all spatial entries
@@ -934,17 +940,17 @@ module wmf_top_tb;
 
     // Unused addresses read as 0 and ignore writes, also where one
     // address bit more or less would hit a register
-    ring_expect(8'h03, 16'h0000, "unused address");
     ring_expect(8'h0E, 16'h0000, "unused address");
+    ring_expect(8'h13, 16'h0000, "unused address");
     ring_expect(8'h3F, 16'h0000, "unused address");
     ring_expect(8'h86, 16'h0000, "unused address");
     ring_expect(8'hBF, 16'h0000, "unused address");
     ring_expect(8'hFF, 16'h0000, "unused address");
-    ring_write(8'h03, 16'hFFFF);
+    ring_write(REVISION, 16'hFFFF);
     ring_write(8'h12, 16'h0123);
     ring_write(8'hC2, 16'h002A);
     ring_write(8'h8D, 16'h0003);
-    ring_expect(8'h03, 16'h0000, "unused address after a write");
+    ring_expect(REVISION, REVISION_VALUE, "REVISION after a write of FFFF");
     ring_expect(8'hC2, 16'h0000, "unused address after a write");
     ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH after writes to unused addresses");
     ring_expect(RANGE_LUT + 8'd2, reset_value(RANGE_LUT + 2), "range entry after writes to unused addresses");
@@ -958,6 +964,8 @@ module wmf_top_tb;
     ring_expect(PIXELS_IN, 16'h0000, "PIXELS_IN after a write");
     ring_write(OUT_STALLS + 8'd1, 16'hAAAA);
     ring_expect(OUT_STALLS + 8'd1, 16'h0000, "OUT_STALLS high after a write");
+    ring_write(REVISION, ~REVISION_VALUE);
+    ring_expect(REVISION, REVISION_VALUE, "REVISION after a write of its complement");
 
     // Line width clamping
     ring_write(LINE_WIDTH, 16'd0);
@@ -1057,6 +1065,7 @@ module wmf_top_tb;
         while (!(frames_started > base && !flow_in_valid))
           @(posedge clk);
         ring_expect(STATUS, 16'h0002, "STATUS during a frame");
+        ring_expect(REVISION, REVISION_VALUE, "REVISION during a frame");
         ring_write(LINE_WIDTH, 16'd12);
         ring_write(CONTROL, 16'h0001);
         ring_expect(STATUS, 16'h0003, "STATUS with a commit waiting for the frame");
@@ -1375,6 +1384,23 @@ module wmf_top_tb;
     if (value !== 16'h0001)
       fail($sformatf("STATUS read right after a core reset is %h, want 0001", value));
 
+    // REVISION read held by the reset
+    rst_n = 1'b0;
+    start = cycle;
+    fork
+      ring_read(REVISION, value);
+      begin
+        while (!(ring_sent_cycle > start))
+          @(posedge clk);
+        repeat (40) @(posedge clk);
+        #(period_ns * 0.4);
+        rst_n = 1'b1;
+        registers_to_reset();
+      end
+    join
+    if (value !== REVISION_VALUE)
+      fail($sformatf("REVISION read right after a core reset is %h, want %h", value, REVISION_VALUE));
+
     // A commit held by the reset, with the registers at their reset values
     load_case("defaults");
     rst_n = 1'b0;
@@ -1481,6 +1507,21 @@ module wmf_top_tb;
             previous = value;
           ring_cycles(2);
         end
+
+        // REVISION read sent with the release
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        ring_listening = 1'b1;
+        @(negedge ring_clk);
+        ring_cycles(3);
+        ring_listening = 1'b0;
+        release_with_start = 1'b1;
+        ring_send(1'b0, REVISION, 16'h0000);
+        ring_receive(value, replied);
+        if (!replied)
+          fail("no reply to the REVISION read sent with the ring reset release");
+        else if (value !== REVISION_VALUE)
+          fail($sformatf("REVISION read right after a ring reset is %h, want %h", value, REVISION_VALUE));
         ring_lock = 1'b0;
         record[LINE_WIDTH] = previous;
         ring_write(LINE_WIDTH, working[LINE_WIDTH]);
@@ -1537,6 +1578,7 @@ module wmf_top_tb;
       // The first ring cycle after the release carries a command
       release_with_start = 1'b1;
       ring_write(LINE_WIDTH, frame_value(0, LINE_WIDTH));
+      ring_expect(REVISION, REVISION_VALUE, "REVISION after both resets");
       wait_core_out_of_reset();
       ring_write(CONTROL, 16'h0001);
       for (int a = 0; a < 256; a++)
