@@ -153,3 +153,32 @@ flat-timing-placed:
 	$(call placed_netlist,wmf_tile,$(FLAT_DIR)/wmf_tile.v)
 	$(call placed_netlist,wmf_top,$(FLAT_DIR)/wmf_top.v)
 	$(call flat_runs,none)
+
+# SPARE CELLS AND REVISION TIES
+# Both levels are checked before the verdict. The tile's groups hold three
+# sets each, as its settings place them.
+SPARES_DIR := $(CHECKS_DIR)/spares
+SPARES_TILE_DEF ?= build/wmf_tile/final.def
+SPARES_TOP_DEF ?= build/wmf_top/final.def
+SPARES_TILE_LEF ?= build/wmf_tile/views/wmf_tile.lef
+REVISION_VALUE ?= 0x2100
+
+.PHONY: spares revision-ties
+
+spares:
+	@mkdir -p $(SPARES_DIR)
+	@status=0; \
+	python3 flow/spares/check_spares.py $(SPARES_TILE_DEF) --level wmf_tile --limit 20 --sets 3 \
+	  > $(SPARES_DIR)/wmf_tile.log 2>&1 || status=1; \
+	grep -v '^  group .*, complete$$' $(SPARES_DIR)/wmf_tile.log; \
+	python3 flow/spares/check_spares.py $(SPARES_TOP_DEF) --level wmf_top --limit 40 --sets 1 --lef $(SPARES_TILE_LEF) \
+	  > $(SPARES_DIR)/wmf_top.log 2>&1 || status=1; \
+	grep -v '^  group .*, complete$$' $(SPARES_DIR)/wmf_top.log; \
+	exit $$status
+
+revision-ties:
+	@mkdir -p $(SPARES_DIR)
+	@status=0; \
+	python3 flow/spares/check_revision.py $(SPARES_TOP_DEF) --level wmf_top --expected $(REVISION_VALUE) \
+	  --lef $(SPARES_TILE_LEF) > $(SPARES_DIR)/revision.log 2>&1 || status=1; \
+	cat $(SPARES_DIR)/revision.log; exit $$status

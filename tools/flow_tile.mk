@@ -44,7 +44,7 @@ $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/stamps/1_synth
 	@grep -h "\[FLOW-040\]" $(TILE_BUILD)/logs/1_synth.log
 
 # FLOORPLAN
-TILE_FLOORPLAN_IN := $(TILE_BUILD)/1_synth.v flow/$(TILE)/floorplan.tcl $(TILE_COMMON)
+TILE_FLOORPLAN_IN := $(TILE_BUILD)/1_synth.v flow/$(TILE)/floorplan.tcl flow/common/spare_cells.tcl $(TILE_COMMON)
 
 $(TILE_BUILD)/stamps/2_floorplan: $(TILE_FLOORPLAN_IN) FORCE
 	$(call content_stamp,$(TILE_FLOORPLAN_IN))
@@ -71,16 +71,14 @@ $(TILE_BUILD)/4_scan.odb: $(TILE_BUILD)/stamps/4_scan
 	$(call logged,$(TILE_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/common/scan_swap.tcl,4_scan)
 
 # PLACEMENT
-# The picture is drawn by OpenROAD from the DEF, since the placer draws none.
-TILE_PLACE_IN := $(TILE_BUILD)/4_scan.odb flow/$(TILE)/place.tcl flow/common/scan_stitch.tcl \
-  flow/common/check_clock_gates.tcl flow/common/report_timing.tcl flow/common/picture.tcl $(TILE_COMMON)
+TILE_PLACE_IN := $(TILE_BUILD)/4_scan.odb flow/$(TILE)/place.tcl flow/common/spares.tcl flow/common/spare_cells.tcl flow/common/scan_stitch.tcl \
+  flow/common/check_clock_gates.tcl flow/common/report_timing.tcl $(TILE_COMMON)
 
 $(TILE_BUILD)/stamps/5_place: $(TILE_PLACE_IN) FORCE
 	$(call content_stamp,$(TILE_PLACE_IN))
 
 $(TILE_BUILD)/5_place.odb $(TILE_BUILD)/5_place.def &: $(TILE_BUILD)/stamps/5_place
 	$(call logged,$(TILE_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TILE)/place.tcl,5_place)
-	$(call logged,$(TILE_ENV) STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl,5_place_picture)
 	@cat $(TILE_BUILD)/reports/5_place_summary.txt
 
 # CLOCK TREE
@@ -118,10 +116,10 @@ $(TILE_BUILD)/8_vt.odb: $(TILE_BUILD)/stamps/8_vt
 	@grep -h -E "^vt (before|after|swaps)" $(TILE_BUILD)/logs/8_vt.log
 
 # FINAL DATABASE AND GDS
-# KLayout merges the cells' GDS, and OpenROAD draws the picture from the DEF.
-TILE_FINAL := $(foreach file,final.odb final.def final.v final.spef final.gds final.png,$(TILE_BUILD)/$(file))
+# KLayout merges the cells' GDS.
+TILE_FINAL := $(foreach file,final.odb final.def final.v final.spef final.gds,$(TILE_BUILD)/$(file))
 TILE_FINAL_IN := $(TILE_BUILD)/8_vt.odb flow/$(TILE)/finish.tcl flow/common/corners.tcl tools/pnr_hooks.tcl \
-  flow/common/report_timing.tcl flow/common/merge_gds.py flow/common/picture.tcl $(TILE_COMMON)
+  flow/common/report_timing.tcl flow/common/merge_gds.py $(TILE_COMMON)
 
 $(TILE_BUILD)/stamps/final: $(TILE_FINAL_IN) FORCE
 	$(call content_stamp,$(TILE_FINAL_IN))
@@ -130,8 +128,6 @@ $(TILE_FINAL) &: $(TILE_BUILD)/stamps/final
 	@rm -f $(TILE_BUILD)/reports/final_summary.txt
 	$(call logged,$(TILE_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TILE)/finish.tcl,final)
 	$(call logged,$(TILE_ENV) $(KLAYOUT) -zz -r flow/common/merge_gds.py,final_gds)
-	$(call logged,$(TILE_ENV) STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl,final_picture)
-	@convert $(TILE_BUILD)/final.png -resize 560x560 -colors 64 $(TILE_BUILD)/final_small.png
 	@cat $(TILE_BUILD)/reports/final_summary.txt
 
 # VIEWS
@@ -148,6 +144,23 @@ $(TILE_VIEWS) &: $(TILE_BUILD)/stamps/views
 	$(call logged,$(TILE_ENV) CORNER=TT TIMING_VIEW=1 $(LAYPNR) -threads $(THREADS) -exit flow/$(TILE)/views.tcl,views_tt)
 	$(call logged,$(TILE_ENV) CORNER=FF TIMING_VIEW=1 $(LAYPNR) -threads $(THREADS) -exit flow/$(TILE)/views.tcl,views_ff)
 
+# PICTURES
+# OpenROAD draws them from the DEF, since the placer draws none, and the
+# spare groups are framed from the boxes that it writes beside each picture.
+define tile_picture
+$$(TILE_BUILD)/stamps/$(1)_picture: $$(TILE_BUILD)/$(1).def flow/common/picture.tcl FORCE
+	$$(call content_stamp,$$(TILE_BUILD)/$(1).def flow/common/picture.tcl)
+
+$$(TILE_BUILD)/$(1).png: $$(TILE_BUILD)/stamps/$(1)_picture
+	$$(call logged,$$(TILE_ENV) STAGE=$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/common/picture.tcl,$(1)_picture)
+	@convert $$@ -fill none -stroke white -strokewidth 2 -draw "$$$$(cat $$(TILE_BUILD)/$(1).spares.draw)" $$@
+endef
+$(eval $(call tile_picture,5_place))
+$(eval $(call tile_picture,final))
+
+$(TILE_BUILD)/final_small.png: $(TILE_BUILD)/final.png
+	@convert $< -resize 560x560 -colors 64 $@
+
 # CHECKS
 tile-check: $(TILE_BUILD)/5_place.def
 	@mkdir -p $(TILE_BUILD)/logs
@@ -158,9 +171,9 @@ tile-early: $(TILE_BUILD)/5_place.def
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_BUILD)/5_place.def --out $(TILE_BUILD)/early
 
 tile-synth: $(TILE_BUILD)/1_synth.v
-tile-place: $(TILE_BUILD)/5_place.def
+tile-place: $(TILE_BUILD)/5_place.def $(TILE_BUILD)/5_place.png
 tile-cts: $(TILE_BUILD)/6_cts.odb
 tile-route: $(TILE_BUILD)/7_route.odb
 tile-vt: $(TILE_BUILD)/8_vt.odb
-tile-final: $(TILE_FINAL)
+tile-final: $(TILE_FINAL) $(TILE_BUILD)/final.png $(TILE_BUILD)/final_small.png
 tile-views: $(TILE_VIEWS)

@@ -74,16 +74,14 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/stamps/4_scan
 	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/common/scan_swap.tcl,4_scan)
 
 # PLACEMENT
-# The picture is drawn by OpenROAD from the DEF, since the placer draws none.
-TOP_PLACE_IN := $(TOP_BUILD)/4_scan.odb flow/$(TOP)/place.tcl flow/common/scan_stitch.tcl \
-  flow/common/check_clock_gates.tcl flow/common/report_timing.tcl flow/common/picture.tcl $(TOP_COMMON)
+TOP_PLACE_IN := $(TOP_BUILD)/4_scan.odb flow/$(TOP)/place.tcl flow/common/spares.tcl flow/common/spare_cells.tcl flow/$(TOP)/spare_sites.py \
+  flow/common/scan_stitch.tcl flow/common/check_clock_gates.tcl flow/common/report_timing.tcl $(TOP_COMMON)
 
 $(TOP_BUILD)/stamps/5_place: $(TOP_PLACE_IN) FORCE
 	$(call top_stamp,$(TOP_PLACE_IN))
 
 $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def &: $(TOP_BUILD)/stamps/5_place
 	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TOP)/place.tcl,5_place)
-	$(call top_logged,$(TOP_ENV) STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl,5_place_picture)
 	@cat $(TOP_BUILD)/reports/5_place_summary.txt
 
 # CLOCK TREE
@@ -132,9 +130,9 @@ $(TOP_BUILD)/8_vt.odb: $(TOP_BUILD)/stamps/8_vt
 # FINAL DATABASE AND GDS
 # KLayout merges the cells' and the tile's GDS, and OpenROAD draws the
 # picture from the DEF. The small copy is the one kept in runs/.
-TOP_FINAL := $(foreach file,final.odb final.def final.v final.spef final.gds final.png,$(TOP_BUILD)/$(file))
+TOP_FINAL := $(foreach file,final.odb final.def final.v final.spef final.gds,$(TOP_BUILD)/$(file))
 TOP_FINAL_IN := $(TOP_BUILD)/8_vt.odb flow/$(TOP)/finish.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/clock_arrival.tcl \
-  flow/$(TOP)/merge_gds.py flow/common/picture.tcl build/wmf_tile/final.gds $(TOP_LAYOUT_COMMON)
+  flow/$(TOP)/merge_gds.py build/wmf_tile/final.gds $(TOP_LAYOUT_COMMON)
 
 $(TOP_BUILD)/stamps/final: $(TOP_FINAL_IN) FORCE
 	$(call top_stamp,$(TOP_FINAL_IN))
@@ -143,9 +141,24 @@ $(TOP_FINAL) &: $(TOP_BUILD)/stamps/final
 	@rm -f $(TOP_BUILD)/reports/final_summary.txt
 	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(TOP)/finish.tcl,final)
 	$(call top_logged,$(TOP_ENV) $(KLAYOUT) -zz -r flow/$(TOP)/merge_gds.py,final_gds)
-	$(call top_logged,$(TOP_ENV) STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl,final_picture)
-	@convert $(TOP_BUILD)/final.png -resize 640x400 -colors 64 $(TOP_BUILD)/final_small.png
 	@cat $(TOP_BUILD)/reports/final_summary.txt
+
+# PICTURES
+# OpenROAD draws them from the DEF, since the placer draws none, and the
+# spare groups are framed from the boxes that it writes beside each picture.
+define top_picture
+$$(TOP_BUILD)/stamps/$(1)_picture: $$(TOP_BUILD)/$(1).def flow/common/picture.tcl FORCE
+	$$(call top_stamp,$$(TOP_BUILD)/$(1).def flow/common/picture.tcl)
+
+$$(TOP_BUILD)/$(1).png: $$(TOP_BUILD)/stamps/$(1)_picture
+	$$(call top_logged,$$(TOP_ENV) STAGE=$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/common/picture.tcl,$(1)_picture)
+	@convert $$@ -fill none -stroke white -strokewidth 2 -draw "$$$$(cat $$(TOP_BUILD)/$(1).spares.draw)" $$@
+endef
+$(eval $(call top_picture,5_place))
+$(eval $(call top_picture,final))
+
+$(TOP_BUILD)/final_small.png: $(TOP_BUILD)/final.png
+	@convert $< -resize 640x400 -colors 64 $@
 
 # CHECKS
 top-check: $(TOP_BUILD)/5_place.def
@@ -158,9 +171,9 @@ top-early: $(TOP_BUILD)/5_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/5_place.def --out $(TOP_BUILD)/early
 
 top-synth: $(TOP_BUILD)/1_synth.v
-top-place: $(TOP_BUILD)/5_place.def
+top-place: $(TOP_BUILD)/5_place.def $(TOP_BUILD)/5_place.png
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-eco: $(TOP_BUILD)/7_eco.odb
 top-vt: $(TOP_BUILD)/8_vt.odb
-top-final: $(TOP_FINAL)
+top-final: $(TOP_FINAL) $(TOP_BUILD)/final.png $(TOP_BUILD)/final_small.png

@@ -9,7 +9,7 @@ HANDOFF_LEVELS := wmf_tile wmf_top
 
 HANDOFF_TOP ?= build/wmf_top
 HANDOFF_BUILD = $(if $(filter wmf_top,$(1)),$(HANDOFF_TOP),build/$(1))
-HANDOFF_RELEASED := $(foreach level,$(HANDOFF_LEVELS),$(foreach file,final.odb final.v final.spef final.gds,$(call HANDOFF_BUILD,$(level))/$(file))) \
+HANDOFF_RELEASED := $(foreach level,$(HANDOFF_LEVELS),$(foreach file,final.odb final.def final.v final.spef final.gds,$(call HANDOFF_BUILD,$(level))/$(file))) \
   build/wmf_tile/views/wmf_tile.lef $(foreach corner,ss tt ff,build/wmf_tile/views/wmf_tile_$(corner).lib)
 HANDOFF_LAYPNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS)
 
@@ -58,6 +58,10 @@ handoff: handoff-released
 	  --output $(HANDOFF_DIR)/wmf_tile/wmf_tile.scan
 	python3 flow/handoff/scan_def.py $(HANDOFF_WORK)/wmf_top.v --top wmf_top --source final.v \
 	  --macro wmf_tile=$(HANDOFF_WORK)/wmf_tile.v --output $(HANDOFF_DIR)/wmf_top/wmf_top.scan
+	@for level in $(HANDOFF_LEVELS); do \
+	  build=build/$$level; [ $$level = wmf_top ] && build=$(HANDOFF_TOP); \
+	  python3 flow/spares/inventory.py $$build/final.def --output $(HANDOFF_DIR)/$$level/$${level}_spares.csv || exit 1; \
+	done
 	python3 flow/handoff/manifest.py $(HANDOFF_DIR) --released $(filter %.odb %.spef,$(HANDOFF_RELEASED))
 	$(MAKE) --no-print-directory handoff-check
 
@@ -90,6 +94,11 @@ handoff-check:
 	  --compare $(HANDOFF_DIR)/wmf_tile/wmf_tile.scan,scan_wmf_tile) \
 	$(call handoff_read,python3 flow/handoff/scan_def.py $(HANDOFF_WORK)/check/wmf_top.v --top wmf_top --source final.v \
 	  --macro wmf_tile=$(HANDOFF_WORK)/check/wmf_tile.v --compare $(HANDOFF_DIR)/wmf_top/wmf_top.scan,scan_wmf_top) \
+	for level in $(HANDOFF_LEVELS); do \
+	  build=build/$$level; [ $$level = wmf_top ] && build=$(HANDOFF_TOP); \
+	  $(call handoff_read,python3 flow/spares/inventory.py $$build/final.def --level $$level \
+	    --compare $(HANDOFF_DIR)/$$level/$${level}_spares.csv --netlist $(HANDOFF_DIR)/$$level/final.v,spares_$$level) \
+	done; \
 	for level in $(HANDOFF_LEVELS); do for mode in func shift; do \
 	  $(call handoff_read,LEVEL=$$level MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(HANDOFF_LAYPNR) -exit flow/handoff/check_netlist.tcl,netlist_$${level}_$$mode) \

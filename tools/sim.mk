@@ -19,7 +19,8 @@ SIM_TILE_RUNS := stream random zero ties extreme lut_reload backpressure reset
 SIM_TOP_RUNS  := workload random narrow width14 backpressure reload eofmid \
                  reset_core reset_ring reset_both reset_test_mode ring
 
-SIM_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/AND2x2_ASAP7_75t_R.v tb/models/fakeram7_2048x39.v
+SIM_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/AND2x2_ASAP7_75t_R.v tb/models/TIEHIx1_ASAP7_75t_R.v \
+  tb/models/TIELOx1_ASAP7_75t_R.v tb/models/fakeram7_2048x39.v
 SIM_ROOT   := $(abspath $(PROJECT_ROOT))
 SIM_OUT    := $(abspath $(SIM_DIR))
 
