@@ -4,7 +4,8 @@ SIGNOFF ?= signoff
 export PROJECT_ROOT THREADS
 
 .PHONY: all model-test cases cases-check bump-sources-check bench-signoff early-signoff \
-        floorplan-check slack-check flow ci signoff release-1-1-reference top-pins-check
+        floorplan-check slack-check flow ci signoff release-1-1-reference release-2-0-reference \
+        top-pins-check metal-rehearsal metal-signoff
 
 all: flow
 
@@ -15,6 +16,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/glitch.mk
+include tools/metal.mk
 
 # REFERENCE MODEL AND CASES
 model-test:
@@ -83,13 +85,28 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) scan
 	$(MAKE) vt
+	$(MAKE) spares
+	$(MAKE) revision-ties
 
-# RELEASE 1.1 REFERENCE
+# RELEASE REFERENCES
 # The top's frozen check compares ports, pins, pin order and outline with
-# release 1.1's routed top, which is rebuilt here from its own commit and
-# never committed.
+# release 2.0's routed top, which is rebuilt here from its own commit and
+# never committed. Release 1.1's routed top is the reference of the glitch
+# estimate's earlier tile.
+RELEASE_2_0 := 9816e5979acf
+RELEASE_2_0_DIR := build/release_2_0
 RELEASE_1_1 := 0bbdb95f137b
 REFERENCE_DIR := build/release_1_1
+
+release-2-0-reference: $(RELEASE_2_0_DIR)/final.def
+
+$(RELEASE_2_0_DIR)/final.def:
+	rm -rf $(RELEASE_2_0_DIR)
+	mkdir -p $(RELEASE_2_0_DIR)/src/build
+	git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_DIR)/src
+	$(MAKE) -C $(RELEASE_2_0_DIR)/src flow THREADS=$(THREADS) > $(RELEASE_2_0_DIR)/build.log 2>&1 || \
+	  { tail -20 $(RELEASE_2_0_DIR)/build.log; exit 1; }
+	cp $(RELEASE_2_0_DIR)/src/build/wmf_top/final.def $@
 
 release-1-1-reference: $(REFERENCE_DIR)/final.def
 
@@ -101,11 +118,11 @@ $(REFERENCE_DIR)/final.def:
 	  { tail -20 $(REFERENCE_DIR)/build.log; exit 1; }
 	cp $(REFERENCE_DIR)/src/build/wmf_top_eco/final.def $@
 
-# The top's committed pin table must be what its generator prints from
-# release 1.1's routed top.
-top-pins-check: $(REFERENCE_DIR)/final.def
-	python3 flow/wmf_top/pin_table.py $(REFERENCE_DIR)/final.def > build/pins_release_1_1.tcl
-	tail -n +2 flow/wmf_top/pins_release_1_1.tcl | diff build/pins_release_1_1.tcl -
+# The top's committed pin table, taken from release 1.1, must be what its
+# generator prints from release 2.0's routed top, which kept every pin.
+top-pins-check: $(RELEASE_2_0_DIR)/final.def
+	python3 flow/wmf_top/pin_table.py $(RELEASE_2_0_DIR)/final.def > build/pins_release_2_0.tcl
+	tail -n +2 flow/wmf_top/pins_release_1_1.tcl | diff build/pins_release_2_0.tcl -
 
 # WHOLE SIGN-OFF
 # Empties build/, builds both levels to GDS, runs the sign-off command on

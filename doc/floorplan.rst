@@ -12,10 +12,14 @@ query (macro masters, instance names of the RTL units, port name patterns).
 Tile outline
 ------------
 
-The tile's floorplan sizes its core from the scan-swapped cell area at 68%
-utilization and an aspect of 1.0, then rounds both sides up to two sites
-and two rows. Release 2.0 removes 1,907 pipeline flops from the tile, so
-its outline was derived again from the new netlist:
+The tile's floorplan sizes its core from the scan-swapped cell area and
+the spare cells at 68% utilization and an aspect of 1.0. The width is
+rounded up to two sites and the height to four rows. The top mirrors every
+other row of tiles, and only a height of four rows lets both orientations
+put the tile's pins on the top's 48 nm tracks at one row pitch (see Top
+outline). Release 2.0 removed 1,907 pipeline flops from the tile, and
+release 2.1 adds 16 spare groups, so the outline was derived again each
+time:
 
 .. list-table::
    :header-rows: 1
@@ -23,24 +27,38 @@ its outline was derived again from the new netlist:
    * - quantity
      - release 1.1
      - release 2.0
+     - release 2.1
    * - synthesized cells
      - 23,239
+     - 23,431
      - 23,431
    * - registers
      - 6,217
      - 4,310
+     - 4,310
    * - cell area after the scan swap
      - 3,867.4 um2
      - 3,338.1 um2
+     - 3,338.1 um2
+   * - spare cells
+     - none
+     - none
+     - 86.8 um2 (16 groups, 864 cells)
    * - core
      - 75.492 x 75.600 um (67.8%)
      - 70.092 x 70.200 um (67.8%)
+     - 71.064 x 71.280 um (67.6%)
    * - die, with a 0.54 um margin
      - 76.572 x 76.680 um, 5,871.5 um2
      - 71.172 x 71.280 um, 5,073.1 um2
+     - 72.144 x 72.360 um, 5,220.3 um2
    * - placed cells and utilization
      - 24,608 cells, 69.6%
      - 24,596 cells, 70.0%
+     - 25,178 cells, 69.4%
+
+At 68% the spares alone would need one more row pair, a 71.82 um die. Its
+264 core rows of release 2.1 are the next multiple of four.
 
 Column and configuration pins are on the north edge (M5), result pins on
 the east edge (M4), and clock, reset and scan pins on the west edge (M4).
@@ -57,28 +75,31 @@ sites and repeater paths. The pins are placed from a table that
 Release 1.1 derived this die from the height of its tile array (four
 76.68 um rows at an 88.56 um pitch, 5 um margins, 1.6 times as wide).
 
-The smaller tiles are placed in the same arrangement. Each pitch comes
-down from the tile plus a 12 um channel until the tiles' pins meet the
-top's 48 nm M4 and M5 tracks in every column and in both row orientations:
+The tiles are placed in the same arrangement. Each pitch comes down from
+the tile plus a 12 um channel until the tiles' pins meet the top's 48 nm
+M4 and M5 tracks in every column and in both row orientations:
 
-- The column pitch must be a whole number of sites and of tracks, so it
-  is floor((71.172 + 12) / 0.432) x 0.432 = 82.944 um, with vertical
-  channels of 11.772 um. The first pitch on the site grid alone (83.160
-  um) put the second column's north pins half a track off, and the
-  router found no access to 748 of them.
-- The row pitch is floor((71.28 + 12) / 0.27) x 0.27 = 83.16 um. The tile
-  is a whole number of tracks high and the pitch half a track more, so
-  the mirrored rows' pins land on the tracks too. The horizontal channels
-  are 11.88 um.
-- The array is 3 x 83.16 + 71.28 = 320.76 um high and
-  2 x 82.944 + 71.172 = 237.06 um wide. It stands against the 15 um
+- The column pitch must be a whole number of sites and of tracks (0.432
+  um), so it is floor((72.144 + 12) / 0.432) x 0.432 = 83.808 um, with
+  vertical channels of 11.664 um. In release 2.0 the first pitch on the
+  site grid alone put the second column's north pins half a track off,
+  and the router found no access to 748 of them.
+- A mirrored row puts a pin at the tile's height less its offset, so the
+  row pitch plus the tile height must be half a track more than a whole
+  number of tracks, and twice the pitch a whole number. The pitch is
+  therefore a multiple of four rows (1.08 um), and the tile's core height
+  a multiple of four rows too. The row pitch is 84.24 um, with horizontal
+  channels of 11.88 um.
+- The array is 3 x 84.24 + 72.36 = 325.08 um high and
+  2 x 83.808 + 72.144 = 239.76 um wide. It stands against the 15 um
   collector band at the east edge and midway up the die, so that the
   middle channel meets the refined-out pins as before.
 
 The width needed is 5 + 223.13 (macro row) + 20 (least broadcast gap) +
-237.06 (tiles) + 15 (collector band) + 5 = 505.2 um. The rest widens the
-gap between the macro row and the tiles to 79.0 um (62.6 um in release
-1.1), where the window control and the first broadcast stage sit.
+239.76 (tiles) + 15 (collector band) + 5 = 507.9 um. The rest widens the
+gap between the macro row and the tiles to 76.3 um (79.0 um in release
+2.0, 62.6 um in release 1.1), where the window control and the first
+broadcast stage sit.
 
 The router needs the macros' pins on its 48 nm tracks, so every macro
 origin is moved up from the placement grid to the next multiple of the
@@ -245,10 +266,59 @@ Power grid
 - The kit gives M8 and M9 no resistance. The grid step sets them to 8.4 and
   8.9 mohm/um before the grid check.
 
+Spare cells
+-----------
+
+The spare groups are placed as fixed cells after the grid and before
+global placement, so the logic places and closes around them. Each set
+holds 18 cells (1.8 um2), and each group keeps its cells within a few rows
+of its site, its tie cells among them.
+
+- Tile: three sets in each of 16 groups, on a 4 x 4 grid of sites at the
+  middle of each sixteenth of the core. With 4,310 registers spread evenly
+  over a 71 um core, no register is more than about 13 um from the nearest
+  site, against a 20 um limit.
+- Top: one set a group. Two groups stand in each of the four macro pin
+  channels, at one and two thirds of the macro height, for the address,
+  data and read-capture flops there. The other groups go where a first,
+  timing-driven global placement puts the registers: a greedy cover takes
+  the site that brings most registers within 36 um of a group, until all
+  are, and then drops any site that the others make redundant. That
+  placement is undone and the logic is placed around the fixed groups.
+  Registers that the final global placement takes more than 38 um from
+  every group get a group of their own before legalization. The margin
+  below the 40 um limit leaves room for the registers to move in
+  legalization and repair.
+- No group stands inside a tile or a macro, because the search for free
+  row space counts every fixed cell as taken, tiles and macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - share of cell area
+     - farthest register
+   * - tile
+     - 16 of 3 sets
+     - 864, 86.8 um2
+     - 2.37%
+     - 12.3 um
+   * - top
+     - 41 of 1 set (8 in the pin channels, 33 by the registers)
+     - 738, 74.1 um2
+     - 2.38%
+     - 37.8 um
+
+The share counts every core cell but taps, fill and blocks. The figures
+are those of the spare check on the routed databases of the release 2.1
+run.
+
 Placement results
 -----------------
 
-The figures below come from the placed top of release 2.0 with the routed
+The figures below come from the placed top of release 2.1 with the routed
 tile's views, at SS with ideal clocks in functional mode. Slack includes
 20 ps of uncertainty and 5% derates.
 
@@ -258,12 +328,12 @@ tile's views, at SS with ideal clocks in functional mode. Slack includes
    * - figure
      - value
    * - synthesized cells (tile as a black box)
-     - 9,399
-   * - placed cells
-     - 18,149 (R 71.7%, L 13.1%, SL 15.2%)
+     - 9,471
+   * - placed cells, spares included
+     - 18,515 (R 77.3%, L 9.0%, SL 13.7%)
    * - cell area
-     - 2,521 um2
+     - 2,571 um2
    * - utilization (cells, taps and macros over the core)
-     - 46.3%
+     - 47.2%
    * - setup WNS, TNS
-     - +45.6 ps, 0 ps
+     - +57.1 ps, 0 ps

@@ -57,13 +57,13 @@ if step flow "grep -h -e '^make: \*\*\*' | head -3" $MAKE flow THREADS=$THREADS;
 fi
 echo "flow: $(( ($(date +%s) - start) / 60 )) min" >> $logs/times.txt
 
-# RELEASE 1.1 REFERENCE
-# The top's frozen check compares with release 1.1's routed top, rebuilt
+# RELEASE 2.0 REFERENCE
+# The top's frozen check compares with release 2.0's routed top, rebuilt
 # from its own commit.
 start=$(date +%s)
-step release-1.1-reference "grep -h -e '^make: \*\*\*' | head -3" $MAKE release-1-1-reference THREADS=$THREADS
+step release-2.0-reference "grep -h -e '^make: \*\*\*' | head -3" $MAKE release-2-0-reference THREADS=$THREADS
 step top-pins "grep -c '^[<>]' | sed 's/$/ pins differ/'" $MAKE top-pins-check
-echo "release 1.1 reference: $(( ($(date +%s) - start) / 60 )) min" >> $logs/times.txt
+echo "release 2.0 reference: $(( ($(date +%s) - start) / 60 )) min" >> $logs/times.txt
 
 # SIGN-OFF COMMAND
 # Tile before top: the top's run reads the tile's views and its verdict.
@@ -120,6 +120,8 @@ for level in tile top; do
   step vt.$level "grep -h -e '^  [RLS]*VT' -e 'TT leakage' -e '^vt .*: \(PASS\|FAIL\)' | sed 's/^vt [a-z_]*: //'" \
     $MAKE vt-$level THREADS=$THREADS
 done
+step spares "grep -h '^spares .*: \(PASS\|FAIL\)' | sed 's/^spares //'" $MAKE spares
+step revision-ties "grep -h '^revision .*: \(PASS\|FAIL\)' | sed 's/^revision [a-z_]*: //'" $MAKE revision-ties
 
 wait $top_job
 signoff_line wmf_top

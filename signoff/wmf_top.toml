@@ -6,13 +6,14 @@ synth = "build/wmf_top/1_synth.v"
 def = "build/wmf_top/final.def"
 gds = "build/wmf_top/final.gds"
 
-# Release 2.0 keeps release 1.1's physical interface, so the SoC's floorplan,
-# bumps and repeater paths stay as they are. The reference is release 1.1's
-# routed top, rebuilt from its own commit by make release-1-1-reference.
+# Release 2.1 keeps release 2.0's physical interface, which is release
+# 1.1's, so the SoC's floorplan, bumps and repeater paths stay as they are.
+# The reference is release 2.0's routed top, rebuilt from its own commit by
+# make release-2-0-reference.
 [frozen]
-start = "build/release_1_1/final.def"
+start = "build/release_2_0/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "pin-compatible with release 1.1; the tiles inside are smaller and placed again"
+reason = "pin-compatible with release 2.0; spare cells and the revision register are added inside"
 
 # Power at the workload, TT: release 1.1 gave 262.49 mW, of which 185.7 mW
 # in the tiles. A tile at 13.1 mW saves 28.5 mW, and 236 mW is 10% below
@@ -143,6 +144,6 @@ reason = "the reply is held in core flops while the acknowledge is high and load
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring.command"]
+from = ["u_ring.reply"]
 to = ["scan_out"]
-reason = "the end of scan chain 0 in the ring's command shift register reaches scan_out[0], which carries data only in shift mode, where both clocks run from the tester at 10 ns"
+reason = "the end of scan chain 0 in the ring's reply shift register reaches scan_out[0], which carries data only in shift mode, where both clocks run from the tester at 10 ns"

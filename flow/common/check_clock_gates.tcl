@@ -47,9 +47,11 @@ foreach inst [$block getInsts] {
 # A register whose clock is not a clock port must sit behind a clock gate.
 set gated 0
 set free 0
+# Spare flops have their clock tied low and are left out.
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match $SPARE_PATTERN [$inst getName]]} continue
   lassign [drive_point [$clock getNet]] kind source
   if {$kind eq "port"} {
     incr free

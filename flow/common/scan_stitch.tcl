@@ -53,8 +53,11 @@ proc output_net {inst} {
 # FLOPS AND THEIR CLOCKS
 set scan_masters [dict values [dict create {*}$SCAN_FLOPS]]
 set flops {}
+# Spare flops have their clock, data and scan pins tied, so they stay off
+# every chain.
 foreach inst [$block getInsts] {
   if {![regexp {^([^_]+)_} [[$inst getMaster] getName] -> base] || $base ni $scan_masters} continue
+  if {[string match $SPARE_PATTERN [$inst getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -196,9 +199,15 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     $chain [llength $order] $chain_lockups $length [[lindex $previous 0] getName]]
 }
 
-# Tie cells and nets left without loads go.
+# Tie cells and nets left without loads go, but for those that a metal
+# change may connect.
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set kept 0
+  foreach pattern [concat [list $SPARE_PATTERN] $KEEP_TIE_CELLS] {
+    if {[string match $pattern [$inst getName]]} { set kept 1 }
+  }
+  if {$kept} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] ne "OUTPUT" || [$iterm isSpecial]} continue
     set net [$iterm getNet]

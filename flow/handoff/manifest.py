@@ -29,6 +29,7 @@ def describe(level, name):
         (r"final\.spef", "spef", "RC model 0"),
         (rf"{level}_(func|shift)\.sdc", "sdc", None),
         (rf"{level}\.scan", "scan", "shift, capture"),
+        (rf"{level}_spares\.csv", "spares", "-"),
         (rf"{level}_clock_(ss|tt|ff)\.txt", "clock arrival", None),
     ]
     for pattern, view, detail in patterns:

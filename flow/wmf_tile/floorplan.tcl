@@ -22,12 +22,21 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
+# Spare groups are fixed in the core before placement, so their area
+# counts against the utilization too.
+source flow/common/spare_cells.tcl
+set spare_area [expr {[llength $SPARE_GRID] > 0 ? [lindex $SPARE_GRID 0] * [lindex $SPARE_GRID 1] * [spare_group_area $SPARE_SETS] : 0}]
+set cell_area [expr {$cell_area + $spare_area}]
+
 set site_width 0.054
 set row_height 0.27
 set core_width [expr {sqrt($cell_area / $UTILIZATION / $ASPECT_RATIO)}]
 set core_width [expr {ceil($core_width / (2 * $site_width)) * 2 * $site_width}]
 set core_height [expr {$cell_area / $UTILIZATION / $core_width}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+# The core height is a whole number of four rows. The top mirrors every
+# other row of tiles, and only then can both orientations put the tile's
+# pins on the top's 48 nm tracks at one row pitch.
+set core_height [expr {ceil($core_height / (4 * $row_height)) * 4 * $row_height}]
 set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
 set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
 
@@ -36,8 +45,8 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $CORE_MARGIN $CORE_MARGIN \
     [expr {$CORE_MARGIN + $core_width}] [expr {$CORE_MARGIN + $core_height}]]
 
-puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $core_width $core_height $die_width $die_height \
+puts [format "floorplan: cells %.1f um2 with %.1f um2 of spares, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $spare_area $core_width $core_height $die_width $die_height \
   [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 # TRACKS

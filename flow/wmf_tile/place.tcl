@@ -2,6 +2,20 @@ source flow/common/setup.tcl
 load_stage 4_scan
 set_dont_use $DONT_USE
 
+# SPARE CELLS
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+lassign $SPARE_GRID spare_rows spare_columns
+set spare_sites {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    set x [expr {([$core xMin] + ($column + 0.5) * [$core dx] / $spare_columns) / double($dbu)}]
+    set y [expr {([$core yMin] + ($row + 0.5) * [$core dy] / $spare_rows) / double($dbu)}]
+    lappend spare_sites [list r${row}c$column $x $y]
+  }
+}
+source flow/common/spares.tcl
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $PLACE_DENSITY
 

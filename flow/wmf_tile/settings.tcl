@@ -49,6 +49,15 @@ set SCAN_FLOPS {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set SCAN_ENABLE scan_en
 set LOCKUP_LATCH DLLx1_ASAP7_75t_R
 set SYNC_FIRST_STAGES {*stage1*}
+set KEEP_TIE_CELLS {}
+
+# SPARE CELLS
+# Groups on a grid of rows and columns over the core, each of three sets,
+# about 2% of the cell area (doc/floorplan.rst).
+set SPARE_GRID {4 4}
+set SPARE_SETS 3
+set SPARE_LINE_WIDTH 5.4
+set SPARE_PATTERN spare_*
 
 # PLACEMENT
 set PLACE_DENSITY 0.70

@@ -22,11 +22,106 @@ dict for {name patterns} $PLACE_REGIONS {
   puts "region $name: $members instances"
 }
 
+# REVISION TIES
+# Design repair joins tie cells whose loads a neighbour could serve, which
+# would take revision bits off their own cells, so both cells of every pair
+# and their nets are kept as they are.
+set kept_ties 0
+foreach inst [$block getInsts] {
+  foreach pattern $KEEP_TIE_CELLS {
+    if {![string match $pattern [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+    incr kept_ties
+  }
+}
+puts "revision ties kept: $kept_ties"
+
+# SPARE CELLS
+# The groups go where the registers will be, which a first timing-driven
+# global placement shows: two in each macro pin channel at a third and two thirds of the
+# macro height, for the address, data and read capture flops there, then
+# greedily the register site that reaches most registers not yet within
+# SPARE_RADIUS of a group. The radius leaves room below the 40 um rule for
+# the registers to move in the final placement. The first placement is then
+# undone, and the logic places around the fixed groups.
+set dbu [$block getDbUnitsPerMicron]
+proc write_registers {path} {
+  global block dbu
+  set channel [open $path w]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    puts $channel "[$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]"
+  }
+  close $channel
+}
+
+global_placement -timing_driven -density $PLACE_DENSITY
+write_registers $build/spare_registers.txt
+
+
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $SRAM_MASTER} continue
+  regexp {lb(\d)_(even|odd)} [$inst getName] -> buffer parity
+  dict set pairs $buffer $parity [$inst getBBox]
+}
+set channel [open $build/spare_channels.txt w]
+foreach buffer [lsort [dict keys $pairs]] {
+  set even [dict get $pairs $buffer even]
+  set odd [dict get $pairs $buffer odd]
+  set x [expr {([$even xMax] + [$odd xMin]) / 2.0 / $dbu}]
+  foreach {name share} {low 0.333 high 0.667} {
+    puts $channel "lb${buffer}_$name $x [expr {([$odd yMin] + $share * [$odd dy]) / $dbu}]"
+  }
+}
+close $channel
+
+set spare_sites {}
+foreach line [split [exec python3 flow/wmf_top/spare_sites.py $build/spare_registers.txt $build/spare_channels.txt \
+    --radius $SPARE_RADIUS] "\n"] {
+  if {[llength $line] == 3} { lappend spare_sites $line }
+}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} { $inst setPlacementStatus NONE }
+}
+source flow/common/spares.tcl
+
 # PORT BUFFERS
 buffer_ports -buffer_cell $PORT_BUFFER
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $PLACE_DENSITY
+
+# Registers that the timing-driven placement took further than
+# SPARE_CHECK_RADIUS from every group get groups of their own, which the
+# legalization below makes room for.
+write_registers $build/spare_registers.txt
+set channel [open $build/spare_groups.txt w]
+foreach site $spare_sites {
+  lassign $site group
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_${group}_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr count
+  }
+  puts $channel "$group [expr {$x / $count}] [expr {$y / $count}]"
+}
+close $channel
+set spare_sites {}
+foreach line [split [exec python3 flow/wmf_top/spare_sites.py $build/spare_registers.txt $build/spare_groups.txt \
+    --radius $SPARE_CHECK_RADIUS --prefix p --new-only] "\n"] {
+  if {[llength $line] == 3} { lappend spare_sites $line }
+}
+if {[llength $spare_sites]} { source flow/common/spares.tcl }
 
 # Both placers keep every other cell out of a region, which would push the
 # repair buffers of the broadcast and the results out of the channels. The

@@ -96,6 +96,17 @@ set SCAN_FLOPS {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set SCAN_ENABLE scan_en
 set LOCKUP_LATCH DLLx1_ASAP7_75t_R
 set SYNC_FIRST_STAGES {*stage1*}
+# Both tie cells of every revision bit stay, loaded or not.
+set KEEP_TIE_CELLS {u_revision.*}
+
+# SPARE CELLS
+# One set a group, two in each macro pin channel and the rest where a first
+# placement puts the registers (doc/floorplan.rst).
+set SPARE_SETS 1
+set SPARE_RADIUS 36.0          ;# register to group, first placement
+set SPARE_CHECK_RADIUS 38.0    ;# after global placement, before legalization
+set SPARE_LINE_WIDTH 3.6
+set SPARE_PATTERN spare_*
 
 # PLACEMENT
 # The hold buffers are slow at any load, so setup repair leaves them for the

@@ -85,11 +85,12 @@ class Module:
                     self.drivers[net] = ("cell", name, pin)
 
 
-def trace(module, chain, macros, order=None):
+def trace(module, chain, macros, order=None, met=None):
     """Flops from scan_in[chain] to scan_out[chain], and whether the chain inverts.
 
     With a list as order, every flop, lockup latch, inverter and macro chain
     met is added to it as (kind, instance, cell, detail), from scan_out back.
+    With a set as met, every instance passed, buffers included, is added to it.
     """
     net = f"scan_out[{chain}]"
     length, invert, seen = 0, 0, set()
@@ -102,6 +103,8 @@ def trace(module, chain, macros, order=None):
             net = pin
             continue
         cell, connections = module.instances[name]
+        if met is not None:
+            met.add((name, cell))
         if cell in macros:
             index = int(re.match(r"scan_out\[(\d+)\]$", pin).group(1))
             inner_length, inner_invert = macros[cell].chains[index]
@@ -131,6 +134,43 @@ def trace(module, chain, macros, order=None):
     return length, invert
 
 
+def driver_cell(module, net):
+    """The cell that drives a net, through assigns; None for a port or an
+    undriven net."""
+    seen = set()
+    while net in module.drivers and net not in seen:
+        seen.add(net)
+        kind, name, pin = module.drivers[net]
+        if kind == "cell":
+            return name
+        net = pin
+    return None
+
+
+def check_spares(module, passed):
+    """Spares stay off the chains, and each spare flop's clock, data and
+    scan pins are tied."""
+    faults = []
+    for chain, met in enumerate(passed):
+        for name, cell in sorted(met):
+            if name.lstrip("\\").startswith("spare_"):
+                faults.append(f"chain {chain} passes through spare {name} ({cell})")
+    flops = 0
+    for name, (cell, connections) in module.instances.items():
+        if not name.lstrip("\\").startswith("spare_") or not cell.startswith(("SDF", "DFF")):
+            continue
+        flops += 1
+        for pin in ("CLK", "SE", "SI", "D"):
+            driver = driver_cell(module, connections[pin]) if pin in connections else None
+            if driver is None or not module.instances[driver][0].startswith("TIE"):
+                source = f"{driver} ({module.instances[driver][0]})" if driver else "no cell"
+                faults.append(f"spare flop {name} {pin} is driven by {source}, not by a tie cell")
+    if faults:
+        raise SystemExit(f"chains: {module.name}: " + "; ".join(faults[:5])
+                         + (f"; and {len(faults) - 5} more" if len(faults) > 5 else ""))
+    print(f"{module.name}: {flops} spare flops, tied and on no chain")
+
+
 def load(path, top):
     with open(path) as channel:
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", channel.read(), flags=re.S)
@@ -156,10 +196,12 @@ def main():
     design = load(args.netlist, args.top)
     design.link(macros)
     count = chain_count(design)
+    passed = [set() for _ in range(count)]
+    traced = [trace(design, chain, macros, met=passed[chain]) for chain in range(count)]
+    check_spares(design, passed)
     with open(args.plusargs, "w") as channel:
         channel.write(f"+chains={count}\n")
-        for chain in range(count):
-            length, invert = trace(design, chain, macros)
+        for chain, (length, invert) in enumerate(traced):
             print(f"{args.top} chain {chain}: {length} flops, {'inverting' if invert else 'not inverting'}")
             channel.write(f"+length_{chain}={length}\n+invert_{chain}={invert}\n")
 
@@ -174,7 +216,9 @@ def chain_count(module):
 def load_macro(path, name):
     macro = load(path, name)
     macro.link({})
-    macro.chains = [trace(macro, chain, {}) for chain in range(chain_count(macro))]
+    passed = [set() for _ in range(chain_count(macro))]
+    macro.chains = [trace(macro, chain, {}, met=passed[chain]) for chain in range(len(passed))]
+    check_spares(macro, passed)
     for chain, (length, invert) in enumerate(macro.chains):
         print(f"{name} chain {chain}: {length} flops, {'inverting' if invert else 'not inverting'}")
     return macro
