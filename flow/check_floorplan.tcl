@@ -306,6 +306,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     if {$kind eq "flop"} {
       incr flops
       set last $object
+      if {[string match $SPARE_PATTERN [$object getName]]} { miss "spare [$object getName] is on chain $chain" }
     }
     set net [output_net $object]
     if {$flops > 100000} { miss "chain $chain loops"; break }
@@ -320,17 +321,24 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 if {$chains != $SCAN_CHAINS} {
   miss "$chains complete scan chains, $SCAN_CHAINS wanted"
 }
+# Spare flops stay off the chains.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} { incr scan_flops }
+  if {[$inst findITerm SI] eq "NULL"} continue
+  if {[string match $SPARE_PATTERN [$inst getName]]} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
 }
 if {$chained != $scan_flops} {
   miss "$chained of $scan_flops scan flops are on a chain"
 }
 
 # RESULT
-puts [format "check_floorplan %s: utilization %.3f, aspect %.3f, %d macros, widest tile channel %.2f um, %d chains with %d flops" \
-  $design $utilization $aspect [llength $macros] $widest_channel $chains $chained]
+puts [format "check_floorplan %s: utilization %.3f, aspect %.3f, %d macros, widest tile channel %.2f um, %d chains with %d flops, %d spare flops" \
+  $design $utilization $aspect [llength $macros] $widest_channel $chains $chained $spare_flops]
 foreach chain [lsort -integer [array names chain_clocks]] {
   puts "chain $chain shifts on [join $chain_clocks($chain) {, then }]"
 }
