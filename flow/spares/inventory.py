@@ -66,9 +66,10 @@ def compare(args):
     if listed != rows:
         extra = {row[0] for row in listed} - {row[0] for row in rows}
         missing = {row[0] for row in rows} - {row[0] for row in listed}
-        moved = len({tuple(row) for row in listed} ^ {tuple(row) for row in rows}) // 2 - len(extra) - len(missing)
+        placed = {row[0]: row for row in rows}
+        moved = sum(1 for row in listed if row[0] in placed and row != placed[row[0]])
         faults.append(f"{len(extra)} rows not in {os.path.basename(args.def_file)}, {len(missing)} cells not listed, "
-                      f"{max(moved, 0)} rows with another cell or place")
+                      f"{moved} rows with another cell or place")
     if args.netlist:
         cells = netlist_spares(args.netlist, design)
         listed_cells = {row[0]: row[1] for row in listed}

@@ -211,7 +211,9 @@ class Layout:
             if word in ("+", ";"):
                 return False
             close = words.index(")", index) if word == "(" and ")" in words[index:] else -1
-            if close < index + 3:
+            # A group holds the instance and the pin, and may add options after a
+            # plus sign, but never another group.
+            if close < index + 3 or (close > index + 3 and words[index + 3] != "+") or "(" in words[index + 1:close]:
                 raise ReadError(f"{self.path}:{number}: cannot read the connections of net {net}")
             instance, pin = words[index + 1], words[index + 2]
             self.nets[net].append((instance, pin))
