@@ -103,6 +103,24 @@ dict for {master watts} $macro_leakage {
     [expr {$watts * 1e6}] $count $master [expr {$watts * 1e6 / $count}]]
 }
 
+# SPARE CELLS
+# Their share of the level's own leakage, since they add nothing else.
+set spares [get_cells -quiet spare_*]
+if {[llength $spares]} {
+  with_output_to_variable text { report_power -instances $spares -digits 6 }
+  set sum 0.0
+  set lines 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*\S+\s+\S+\s+(\S+)\s+\S+\s+\S+$} $line -> watts] && [string is double $watts]} {
+      set sum [expr {$sum + $watts}]
+      incr lines
+    }
+  }
+  if {$lines != [llength $spares]} { fail "report_power gave $lines of [llength $spares] spare cells" }
+  puts [format "  TT leakage %.2f uW in %d spare cells, %.1f%% of the level's own" \
+    [expr {$sum * 1e6}] $lines [expr {100.0 * $sum / $own}]]
+}
+
 set rvt [expr {double([dict get $counts R]) / $total}]
 set slvt [expr {double([dict get $counts SL]) / $total}]
 if {!$judge} {
