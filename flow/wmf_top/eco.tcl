@@ -86,6 +86,23 @@ set before [tcl::mathfunc::max {*}[dict values $leads]]
 set after [tcl::mathfunc::max {*}[dict values [port_leads]]]
 puts [format "port skew: largest lead %.1f ps at SS, %.1f ps after %d leaves in RVT" $before $after [llength $swapped]]
 
+# FLOW-IN PORT FLOPS
+# The flow-in ends leave only a few ps between setup at SS and hold at FF,
+# and the sign-off's extraction reads the mean clock arrival, which their
+# budget counts from, some 9 ps later than this stage does. An SLVT flop
+# of the same footprint and pins needs less setup time at SS for little
+# more hold at FF: on the routed top of the development build the room
+# between the two grew from 8.0 to 16.8 ps.
+set flow_in_flops 0
+foreach pin [get_fanout -from [get_ports {flow_in_valid flow_in_data[*]}] -endpoints_only] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {$inst eq "NULL" || ![regexp {^(SDFH.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} continue
+  $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+  incr flow_in_flops
+}
+puts "flow-in port flops made SLVT: $flow_in_flops"
+puts [timing_line "flow-in flops"]
+
 # SURPLUS HOLD PADDING
 # A buffer of hold repair (named hold*) on a path that misses setup goes if
 # every path through it keeps the hold margin without its delay. Taken one

@@ -16,12 +16,16 @@ source flow/common/report_timing.tcl
 puts [format "hold WNS %.1f ps at FF" [worst_slack -min -scene FF]]
 
 # REPAIR ON GLOBAL ROUTES
+# Hold goes first. With setup first, the router dropped every setup move
+# that cost hold (RSZ-9930) while the flow-in ends still missed hold at
+# FF, and the slew buffers of design repair were left on the collector
+# paths (release 2.0: -135.6 ps here, runs/wmf_top_traces.rst).
 set SETUP_MARGIN 5
 set HOLD_MARGIN 3
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_timing -setup -setup_margin $SETUP_MARGIN
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
