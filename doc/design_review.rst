@@ -356,3 +356,86 @@ what the release 2.0 run from a clean clone of its commit gave
        floorplan check's channels.
      - covered, passes: frozen check 0 changes in ports, pins, pin
        order and outline; 0 pins differ; widest channel 11.88 um
+
+Release 2.1 ECO-ready base review
+---------------------------------
+
+The spare cells and the revision register (README, Release 2.1) were
+worked through each stage of the flow and each check against release
+2.0's scripts and records before the flow was changed. The status column
+gives what the release 2.1 run from a clean clone of its commit gave
+(``runs/release_2_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - R1
+     - A spare scan flop with its clock tied low fails the clock-gate
+       check at placement. The stitch takes every scan flop master, so
+       spares would join chains behind lockup latches and never shift,
+       and skipping them in the stitch alone fails the chain check's
+       count.
+     - high
+     - The clock-gate check, the stitch (lockup latches included) and
+       the chain check leave ``spare_*`` out by name. The chain check
+       shows that no spare is on a chain and that each spare's clock,
+       scan enable, scan input and data are tied.
+     - Placement at both levels, the scan shift simulation of every
+       chain, and the chain check seen to fail on a spare put on a
+       chain (``runs/spares.rst``).
+     - covered, passes: clock-gate check at placement at both levels;
+       chains of 718 and 719 (tile) and 13,806 and 13,807 (top) flushed;
+       chain trace with 96 and 82 spare flops off the chains; the chain
+       trace and the floorplan check fail on a spare put on a chain
+   * - R2
+     - The stitch's last step removes every tie cell without loads, which
+       is the idle cell of each revision pair, and synthesis can fold the
+       tie constants into the read multiplexer.
+     - high
+     - The 32 cells and 16 nets are kept through synthesis, design repair
+       and the stitch. A check finds all 32 in the final DEF and each
+       bit's net at the read logic.
+     - ``make revision-ties`` on the routed top, seen to fail on a
+       removed tie cell; the rehearsal's frozen check.
+     - covered, passes: 32 tie cells, each bit on one cell of its
+       pair, value 0x2100; fails on a removed tie cell; the rehearsal's
+       ``base_layers`` check passes
+   * - R3
+     - One more row pair in the tile gives a 71.82 um die, which serves
+       no row pitch for both row orientations, so the mirrored rows' pins
+       fall off the top's tracks.
+     - medium
+     - The tile's core height is rounded to four rows, and the row pitch
+       is a multiple of four rows.
+     - The top's detailed route with no access errors; the floorplan
+       note's pitches.
+     - covered, passes: 264 core rows, row pitch 84.24 um (312
+       rows); the routed top has no router violation and no pin without
+       access
+   * - R4
+     - The macro pin-channel flops stand up to 340 um north, far from
+       groups placed by the units south of the macro row, so a fix on the
+       macro read path would have no spare in reach.
+     - medium
+     - Two complete groups in each pin channel at one and two thirds of
+       the macro height.
+     - The spare check on the routed top (every register within 40 um).
+     - covered, passes: two groups in each pin channel; every
+       register of the top within 37.8 um of a complete group
+   * - R5
+     - A rehearsal bench expecting 0x2101 run against release 2.1's RTL
+       fails the bench, rtl and equivalence checks.
+     - low
+     - The rehearsal's sign-off configuration names its own design
+       description, for a patched copy of the RTL, bench and documents.
+     - The rehearsal's sign-off run.
+     - covered, passes: the rehearsal's sign-off with its own
+       design description (bench, rtl and equivalence checks pass on the
+       patched copy, 0x2101)

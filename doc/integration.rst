@@ -223,6 +223,28 @@ core cycles earlier after its window is complete (interface note,
 Release notes); the rate is unchanged. The scan chains are shorter
 (Test), and the hand-off views of both levels are new.
 
+Release 2.1 is pin-compatible with release 2.0, and the sign-off's frozen
+check compared its ports, pins, pin order and outline with release 2.0's
+routed top. It is a base for later fixes in metal and via layers only:
+
+- ``REVISION`` at 0x03 reads 0x2100, the base release 0x21 and metal
+  revision 0x00 (interface note, Registers). Each bit comes from a tie
+  cell, so the value is the same after either reset. A later metal-only
+  change raises the low byte, and software can tell the layers of a part
+  from it.
+- Both levels carry spare cell groups for such changes, 2.4% of the cell
+  area at each level (floorplan note, Spare cells). They draw leakage
+  only and are in no scan chain. Their inputs are tied low by tie cells
+  of their own group.
+- The hand-off adds ``wmf_tile_spares.csv`` and ``wmf_top_spares.csv``,
+  one row per spare cell: instance, cell, lower-left corner in um,
+  orientation and group. ``make handoff-check`` reads them back against
+  the final DEF and netlist.
+- The tile is 72.144 x 72.360 um (5,220.3 um2) against 71.172 x 71.280 um,
+  and the twelve tiles stand at pitches of 83.808 um in x and 84.240 um in
+  y, with channels of 11.664 and 11.880 um. The scan chains keep release
+  2.0's lengths.
+
 Configuration sequence
 ----------------------
 
@@ -253,21 +275,26 @@ alone. Release 2.0's tile has 4,310 flops against 6,217, in six chains of
      - release 1.0
      - release 1.1
      - release 2.0
+     - release 2.1
    * - 0
      - 19,511
      - 19,511
+     - 13,806
      - 13,806
    * - 1
      - 19,511
      - 19,577
      - 13,807
+     - 13,807
    * - 2
      - 19,511
      - 19,511
      - 13,807
+     - 13,807
    * - 3
      - 19,512
      - 19,512
+     - 13,807
      - 13,807
 
 .. list-table::
@@ -337,12 +364,12 @@ Current and drop
 ~~~~~~~~~~~~~~~~
 
 The figures below are the sign-off's power and static drop checks of each
-level in release 2.0's run (README, Release 2.0), at TT and 0.7 V, with switching activity from the workload run of
-each level's bench (``stream`` for the tile, ``workload`` for the top,
-1.5 GHz). The activity comes from a run without cell delays, so glitch
-power is left out. The top's figure holds its twelve tiles, each counted
-with the power of the tile's own run, and the eight SRAMs from their
-view.
+level in release 2.1's run (README, Release 2.1), at TT and 0.7 V, with
+switching activity from the workload run of each level's bench (``stream``
+for the tile, ``workload`` for the top, 1.5 GHz). The activity comes from
+a run without cell delays, so glitch power is left out. The top's power
+holds its twelve tiles, each counted with the power of the tile's own
+run, and the eight SRAMs from their view.
 
 .. list-table::
    :header-rows: 1
@@ -353,23 +380,26 @@ view.
      - static drop, ``VDD`` / ``VSS``
      - limit
    * - ``wmf_tile``, alone, fed at its M6 pins
-     - 11.09 mW (release 1.1: 15.47 mW)
-     - 15.8 mA
-     - 0.241% / 0.220% (1.69 / 1.54 mV)
+     - 11.10 mW (release 2.0: 11.09 mW)
+     - 15.9 mA
+     - 0.258% / 0.247% (1.81 / 1.73 mV)
      - 0.5%
    * - ``wmf_top``, fed at the bumps above, tiles included
-     - 210.50 mW, of which 133.1 mW in the tiles and 65.4 mW in the SRAMs
-       (release 1.1: 262.49 mW)
-     - 300.7 mA, about 2.9 mA a bump
-     - 1.93% / 2.03% (13.5 / 14.2 mV)
+     - 209.95 mW, of which 133.2 mW in the tiles and 65.4 mW in the SRAMs
+       (release 2.0: 210.50 mW)
+     - 299.9 mA, about 2.9 mA a bump
+     - 1.81% / 1.86% (12.7 / 13.0 mV)
      - 2.5%
 
 The two drops add: the top's analysis gives the drop from the bumps to
-each tile's supply pins, and the tile's own analysis, fed ideally at those
-pins, gives the drop inside it. The worst cell inside a tile therefore
-sees at most the sum, 2.17% on ``VDD`` and 2.25% on ``VSS``, within the 3.0% that the two limits allow
-together. The top's worst points lie at SRAM and clock-buffer pins, not
-at a tile, so the sum overstates the drop at any one tile.
+each tile's supply pins, with each tile loaded with its own run's power
+at its pins, and the tile's own analysis, fed ideally at those pins, gives
+the drop inside it. The worst cell inside a tile therefore sees at most
+the sum, 2.07% on ``VDD`` and 2.11% on ``VSS``, within the 3.0% that the
+two limits allow together. The top's worst points lie at an SRAM pin
+(``VDD``) and at a cell by the north edge (``VSS``), not at a tile, so the
+sum overstates the drop at any one tile. Release 2.0's run gave 1.93% /
+2.03% at the top.
 
 What is not signed off
 ----------------------

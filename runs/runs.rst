@@ -398,3 +398,40 @@ Each level's own record in this folder gives the paths and the causes.
      - 0
      - 3,162
      - ``release_2_0.rst``
+   * - top
+     - fc3b7ea
+     - development build, whole sign-off, spares and ``REVISION``
+     - -2.7 / -15.1 (flow +2.9 / 0)
+     - +6.6 (flow +5.1)
+     - not read
+     - 0
+     - 3,112
+     - ``release_2_1.rst``
+   * - top
+     - 4814ee1
+     - development build, hold first on global routes, SLVT flow-in flops,
+       sign-off slack check
+     - +6.7 / 0 (flow +13.0 / 0)
+     - +5.3 (flow +4.2)
+     - 0
+     - 0
+     - 3,118
+     - ``wmf_top_traces.rst``
+   * - tile
+     - e1cd005
+     - release run, sign-off with ``--release``
+     - +7.6 / 0
+     - +4.3
+     - 21 tracks
+     - 0
+     - 3,669
+     - ``release_2_1.rst``
+   * - top
+     - e1cd005
+     - release run, sign-off with ``--release``
+     - +6.7 / 0
+     - +5.3
+     - 0
+     - 0
+     - 3,118
+     - ``release_2_1.rst``

@@ -135,6 +135,10 @@ of the scripts run directly on the metal-only rehearsal.
      - 37.79 (limit 40)
      - PASS
 
+The release run of e1cd005 (``release_2_1.rst``), made after the top's
+flow change of 4814ee1, read the same figures but for the top's
+standard-cell area, 3,117.76 um2 (2.38%).
+
 The top's farthest register is ``u_input.write_pointer[0]``, 37.79 um from
 group r17. The placement put 38 groups first (8 in the line buffers' pin
 channels and 30 from the cover of the registers at 36 um) and 3 more (p0

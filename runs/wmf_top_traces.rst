@@ -283,13 +283,20 @@ differences only.
 What the drop check loads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The check analyses 77.4 mW, not 210.5 mW. Each tile carries only its
-leakage from the per-instance report (8.6 uW), not the 11.09 mW of its
-own run, so the 52 mW that release 2.0 saved in the tiles never reached
-the drop figure. What it loads is the eight SRAMs (65.6 mW, the same
-in the power records of both releases), the top's clock tree (4.99 mW,
-0.53 mW more than in release 1.1) and the top's other cells (6.8 mW). The power of the tiles in the probe's solver had no effect
-either, so the drop with loaded tiles was not measured.
+The check, run alone with ``--only ir``, analysed 77.4 mW, not 210.5 mW.
+Each tile carried only its leakage from the per-instance report (8.6 uW),
+not the 11.09 mW of its own run, because a run of the top alone has no
+result of the tile's run to take it from. What it loaded is the eight
+SRAMs (65.6 mW, the same in the power records of both releases), the
+top's clock tree (4.99 mW, 0.53 mW more than in release 1.1) and the
+top's other cells (6.8 mW). Yet it read the release run's worst points
+and figures exactly (13.5 and 14.2 mV), so the tiles' current does not
+reach those pins, which lie in the SRAM area 100 um and more from the
+nearest tile. In a whole sign-off the tile's run comes first and the
+check loads each tile with its own run's power: release 2.1's release
+run analysed 210 mW, with 11.11 mW at each tile (``ir/VDD.tcl`` of its
+top run). The probe's solver below leaves the tiles out as the alone
+run did.
 
 Where the drop comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,12 +372,13 @@ Cause
 The drop is set by the top's clock buffers at the ends of the SRAM
 pin-channel rows, where the M1 and M2 rails are fed from one side only,
 plus the SRAMs' own current, which is unchanged. The 52 mW that the tiles
-saved is outside the analysis. Release 2.0's top tree has 21 more buffers
+saved does not reach these pins, which read the same with the tiles
+unloaded. Release 2.0's top tree has 21 more buffers
 and 0.53 mW more, and its leaves moved with the tiles. Release 1.1's
 database was not rebuilt, so we could not show cell by cell which of the
 buffers at these row ends are new.
 
-Ruled out, since the tiles carry only leakage in the check:
+Ruled out, since the worst pins read the same with the tiles unloaded:
 
 - the tile pitch moving the tiles' M7 connections against the 43.2 um
   bumps;
@@ -396,11 +404,8 @@ the channel rows' ends included, then has a via stack of each net within
 2.7 um, which the probe above shows is worth about half the drop at a
 row-end clock buffer. M5 carries 2.4% of the global router's demand, so
 the wider strap share (about 9% of M5) costs little. This change was not
-run: the grid, routing, timing and drop checks must be run on it. We also
-record that the drop check loads each tile with its leakage only, so the
-2.03% excludes the tiles' 133 mW. Design review row S2, which says that
-the check loads each tile with its own run's power, does not hold for
-this run.
+run: the grid, routing, timing and drop checks must be run on it. A check run alone with ``--only ir`` loads each tile with its leakage
+only, so a drop figure for the top must come from a whole sign-off.
 
 In release 2.1
 --------------
@@ -427,8 +432,9 @@ top read setup +6.7 ps at SS and hold +5.3 ps at FF
 The drop fix was not made. The top's vertical pins are on M5, and the
 pins and their order are frozen against release 2.0, so a denser M5 grid
 would first need every pin checked against the new straps, which did not
-fit in this release. Note also that the drop figure does not include the
-tiles' current (above), so it is not the top's full drop.
+fit in this release. Release 2.1's whole run read 1.81% / 1.86% with the
+tiles loaded at their own power, its worst points an SRAM pin and a cell
+at the north edge rather than row-end clock buffers.
 
 Not run
 -------
