@@ -438,4 +438,5 @@ gives what the release 2.1 run from a clean clone of its commit gave
      - The rehearsal's sign-off run.
      - covered, passes: the rehearsal's sign-off with its own
        design description (bench, rtl and equivalence checks pass on the
-       patched copy, 0x2101)
+       patched copy, 0x2101); that run failed only its record check,
+       for want of a recorded row
