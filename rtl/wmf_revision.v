@@ -3,7 +3,7 @@ module wmf_revision (
   output wire [15:0] revision
 );
 
-  localparam [7:0] BASE_RELEASE = 8'h21;
+  localparam [7:0] BASE_RELEASE = 8'h22;
   localparam [7:0] METAL_REVISION = 8'h00;
   localparam [15:0] VALUE = {BASE_RELEASE, METAL_REVISION};
 

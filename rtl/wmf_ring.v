@@ -89,10 +89,13 @@ module wmf_ring (
           end
         end
 
+        // The reply's last bit leaves at a count of 16. IDLE sees ring_in
+        // two flops late, so the state is held until the sample that
+        // follows the master's last reply edge reaches it.
         default: begin
           out_bit <= reply[16];
           bit_count <= bit_count + 5'd1;
-          if (bit_count == 5'd16) begin
+          if (bit_count == 5'd19) begin
             state <= IDLE;
           end
         end
@@ -140,7 +143,10 @@ module wmf_ring (
       decoding <= 1'b0;
       reading <= 1'b0;
       executing <= 1'b0;
-      acknowledge <= 1'b0;
+      // An acknowledged command keeps its acknowledge through a core reset
+      // until the ring side drops the request, so its reply stays put and
+      // it is not executed again. At power-up the request is low.
+      acknowledge <= acknowledge & request_seen;
     end else begin
       decoding <= start;
       reading <= decoding;

@@ -86,7 +86,7 @@ module wmf_top_tb;
   localparam logic [7:0] RANGE_LUT  = 8'h40;
   localparam logic [7:0] SPATIAL    = 8'h80;
 
-  localparam logic [15:0] REVISION_VALUE = 16'h2100;  // release 0x21, metal revision 0x00
+  localparam logic [15:0] REVISION_VALUE = 16'h2200;  // release 0x22, metal revision 0x00
 
   function automatic logic [15:0] reset_value(input int address);
     if (address == LINE_WIDTH)
@@ -916,6 +916,80 @@ module wmf_top_tb;
 
   int range_probe [10] = '{0, 1, 2, 4, 8, 16, 21, 32, 42, 63};
 
+  // BIT AT THE END OF A REPLY
+  // Edges count from k, the edge that samples the reply's start bit. The
+  // first REVISION read is answered with ring_in at 1 on edge k + stray
+  // only, and the second read's start bit is sampled on edge k + 17 + gap.
+  // The receiver takes no bits up to edge k + 16, so the second read is
+  // answered as usual and nothing follows it.
+  task automatic reply_tail_bit(input int stray, input int gap);
+    logic [15:0] value;
+    int          waited;
+    int          crossing;
+    bit          replied;
+    string       where;
+
+    where = $sformatf("ring_in 1 at reply edge k+%0d, next start at k+%0d", stray, 17 + gap);
+    while (ring_lock)
+      @(negedge ring_clk);
+    ring_lock = 1'b1;
+    ring_send(1'b0, REVISION, 16'h0000);
+
+    // First reply with the 1 under it
+    ring_listening = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge ring_clk);
+      waited++;
+    end while (ring_out !== 1'b1 && waited < ring_reply_limit);
+    crossing = waited;
+    if (ring_out !== 1'b1) begin
+      fail($sformatf("%s: no reply to the first REVISION read", where));
+      ring_listening = 1'b0;
+      ring_lock = 1'b0;
+      return;
+    end
+    for (int i = 1; i <= 16; i++) begin
+      @(negedge ring_clk);
+      ring_in = i == stray;
+      @(posedge ring_clk);
+      value[16 - i] = ring_out;
+    end
+    ring_listening = 1'b0;
+    if (value !== REVISION_VALUE)
+      fail($sformatf("%s: first REVISION read returned %h, want %h", where, value, REVISION_VALUE));
+
+    // Second read
+    if (gap > 0) begin
+      @(negedge ring_clk);
+      ring_in = 1'b0;
+      repeat (gap - 1) @(negedge ring_clk);
+    end
+    ring_send(1'b0, REVISION, 16'h0000);
+    ring_receive(value, replied);
+    if (!replied)
+      fail($sformatf("%s: no reply to the second REVISION read", where));
+    else if (value !== REVISION_VALUE)
+      fail($sformatf("%s: second REVISION read returned %h, want %h", where, value, REVISION_VALUE));
+    // One edge either way for the clocks' phase
+    else if (ring_crossing > crossing + 1 || ring_crossing < crossing - 1)
+      fail($sformatf("%s: second REVISION read replied after %0d edges, the first after %0d", where,
+                     ring_crossing, crossing));
+
+    // Nothing more on ring_out
+    replied = 1'b0;
+    ring_listening = 1'b1;
+    repeat (32) begin
+      @(posedge ring_clk);
+      if (ring_out !== 1'b0)
+        replied = 1'b1;
+    end
+    ring_listening = 1'b0;
+    ring_lock = 1'b0;
+    if (replied)
+      fail($sformatf("%s: ring_out rose after the second REVISION read", where));
+  endtask
+
   task automatic run_ring();
     logic [15:0] value;
     logic [15:0] reply;
@@ -1026,6 +1100,14 @@ module wmf_top_tb;
     if (replied)
       fail("a command sent during a reply was answered");
     ring_expect(LINE_WIDTH, 16'd1920, "LINE_WIDTH after the ignored commands");
+
+    // A 1 on ring_in at the reply's last data edges is not a start bit
+    for (int stray = 14; stray <= 16; stray++) begin
+      reply_tail_bit(stray, 0);
+      reply_tail_bit(stray, 3);
+    end
+    ring_expect(LINE_WIDTH, record[LINE_WIDTH], "LINE_WIDTH after a 1 at the end of replies");
+    ring_expect(RANGE_LUT + 8'd9, record[RANGE_LUT + 9], "range entry after a 1 at the end of replies");
 
     // Counters and snapshot
     gap_percent = 20;
@@ -1213,7 +1295,80 @@ module wmf_top_tb;
     registers_to_reset();
   endtask
 
+  // CORE RESET AFTER THE ACKNOWLEDGE IS CAUGHT
+  // The ring side catches the acknowledge four ring edges before the
+  // reply's start bit and loads the reply two edges later. rst_n falls
+  // just after the catch, or offset clk edges later, and is held low for
+  // length cycles. The catch is placed by crossing, taken from an ordinary
+  // command sent just before, because the clocks' phase drifts and moves
+  // the reply by an edge over a long run.
+  task automatic command_with_late_reset(input bit write, input logic [15:0] data, input int crossing,
+                                         input int offset, input int length,
+                                         output logic [15:0] reply, output bit replied);
+    while (ring_lock)
+      @(negedge ring_clk);
+    ring_lock = 1'b1;
+    ring_send(write, LINE_WIDTH, data);
+    fork
+      ring_receive(reply, replied);
+      begin
+        ring_cycles(crossing - 4);
+        #(period_ns * 0.1);
+        if (offset > 0) begin
+          repeat (offset) @(posedge clk);
+          #(period_ns * 0.3);
+        end
+        rst_n = 1'b0;
+        repeat (length) @(posedge clk);
+        #(period_ns * 0.4);
+        rst_n = 1'b1;
+        registers_to_reset();
+      end
+    join
+    ring_lock = 1'b0;
+  endtask
+
+  // A read of 1000 and a write of 1000, each executed before the reset,
+  // keep their reply and edge and are not executed again, so LINE_WIDTH
+  // reads its reset value afterwards. A write alone takes its crossing
+  // from the last read of the call before.
+  task automatic reset_after_acknowledge(input bit with_read, input int offset, input int length);
+    logic [15:0] value;
+    int          crossing;
+    bit          replied;
+    string       where;
+
+    where = $sformatf("rst_n low %0d cycles from %0d cycles after the acknowledge's catch", length, offset);
+    if (with_read) begin
+      ring_write(LINE_WIDTH, 16'd1000);
+      crossing = ring_crossing;
+      command_with_late_reset(1'b0, 16'h0000, crossing, offset, length, value, replied);
+      if (!replied)
+        fail($sformatf("%s: no reply to the LINE_WIDTH read", where));
+      else if (value !== 16'd1000)
+        fail($sformatf("%s: LINE_WIDTH read returned %0d, want 1000", where, value));
+      else if (ring_crossing != crossing)
+        fail($sformatf("%s: read replied after %0d edges, the write before it after %0d", where,
+                       ring_crossing, crossing));
+      ring_expect(LINE_WIDTH, 16'd1920, {where, ": LINE_WIDTH after the read"});
+    end
+
+    crossing = ring_crossing;
+    command_with_late_reset(1'b1, 16'd1000, crossing, offset, length, value, replied);
+    if (!replied)
+      fail($sformatf("%s: no reply to the LINE_WIDTH write", where));
+    else if (value !== 16'h0000)
+      fail($sformatf("%s: LINE_WIDTH write replied %h", where, value));
+    else if (ring_crossing != crossing)
+      fail($sformatf("%s: write replied after %0d edges, the read before it after %0d", where,
+                     ring_crossing, crossing));
+    ring_expect(LINE_WIDTH, 16'd1920, {where, ": LINE_WIDTH after the write of 1000"});
+  endtask
+
   task automatic run_reset_core();
+    int          read_lengths [4] = '{8, 16, 24, 40};
+    int          write_lengths [4] = '{25, 26, 27, 28};
+    int          late_offsets [2] = '{5, 10};
     logic [15:0] value;
     longint      base;
     string       outcomes;
@@ -1347,6 +1502,17 @@ module wmf_top_tb;
       wait_core_out_of_reset();
     end
     $display("read executed before or after a core reset at 16 to 136 cycles after its last bit:%s", outcomes);
+
+    // Core resets between the acknowledge's catch and the reply's load
+    foreach (read_lengths[i])
+      reset_after_acknowledge(1'b1, 0, read_lengths[i]);
+    foreach (write_lengths[i])
+      reset_after_acknowledge(1'b0, 0, write_lengths[i]);
+    foreach (late_offsets[i]) begin
+      reset_after_acknowledge(1'b0, late_offsets[i], 8);
+      reset_after_acknowledge(1'b0, late_offsets[i], 16);
+    end
+    wait_core_out_of_reset();
 
     // Resets that cut the reset's own commit short
     for (int k = 0; k <= 84; k += 6) begin
