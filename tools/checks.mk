@@ -161,7 +161,7 @@ SPARES_DIR := $(CHECKS_DIR)/spares
 SPARES_TILE_DEF ?= build/wmf_tile/final.def
 SPARES_TOP_DEF ?= build/wmf_top/final.def
 SPARES_TILE_LEF ?= build/wmf_tile/views/wmf_tile.lef
-REVISION_VALUE ?= 0x2100
+REVISION_VALUE ?= 0x2200
 
 .PHONY: spares revision-ties
 
