@@ -94,8 +94,17 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out]
 set scan_budget [expr {$mode eq "shift" ? $core_period / 2 : $core_period / 10}]
 set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Chain 0 ends in the ring's reply shifter, so in shift its output counts
+# from ring_clk, the clock that launches it.
+if {$mode eq "shift"} {
+    set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+    set_output_delay {*}$ring_outside -max $scan_budget [get_ports {scan_out[0]}]
+    set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[0]}]
+} else {
+    set core_scan_outputs [get_ports {scan_out[*]}]
+}
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # RESET
 # The core reset pin is asynchronous to clk and enters through the two-flop
@@ -105,12 +114,23 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSING
-# The ring command crosses into clk as data qualified by a synchronized request
-# level, so its delay is bounded to one core period rather than cut.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $core_period
-# The request level settles for two clk cycles before the command is read, so hold is not checked.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# The reply crosses back as data qualified by a synchronized acknowledge, with the same bound.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
-# The acknowledge settles for two ring_clk cycles before the reply is shifted out, so hold is not checked.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The ring command crosses into clk as data qualified by a synchronized
+# request, and the reply back as data qualified by a synchronized
+# acknowledge. Each is bounded to one core period rather than cut, and hold
+# is not checked, because its level settles for two cycles of the capturing
+# clock before the data is read. In shift the handshake does not run, and
+# both clocks come from the tester in phase, so chain 0's hop from clk into
+# ring_clk through its lockup latch is timed as a synchronous path.
+if {$mode ne "shift"} {
+    set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $core_period
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+} else {
+    # With scan_en at 1 every scan flop takes SI, so the D inputs of the
+    # crossing's clk flops capture nothing in shift, and their hold from
+    # ring_clk, which arrives about 300 ps before clk, is left out. Their
+    # setup stays timed.
+    set_false_path -hold -from [get_clocks ring_clk] \
+        -to [get_pins {u_ring.core_command*/D u_ring.u_request_sync.stage1*/D}]
+}

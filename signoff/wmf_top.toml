@@ -134,16 +134,16 @@ reason = "four-phase request and acknowledge levels of the ring command crossing
 scheme = "qualified"
 from = ["u_ring.command"]
 to = ["u_ring.core_command"]
-reason = "the command is held in ring_clk flops while the request is high and taken into the core once the synchronized request rises"
+reason = "the command is held in ring_clk flops while the request is high and taken into the core once the synchronized request rises; a ring reset lowers the request at least five ring_clk cycles before the receiver can change the command, longer than the two clk cycles in which the synchronized request follows while clk is at least as fast as ring_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.reply_data"]
 to = ["u_ring.reply"]
-reason = "the reply is held in core flops while the acknowledge is high and loaded into the ring's shifter once the synchronized acknowledge rises"
+reason = "the reply is held in core flops while the acknowledge is high, which a core reset keeps until the request falls, and loaded into the ring's shifter once the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "other"
 from = ["u_ring.reply"]
 to = ["scan_out"]
-reason = "the end of scan chain 0 in the ring's reply shift register reaches scan_out[0], which carries data only in shift mode, where both clocks run from the tester at 10 ns"
+reason = "the end of scan chain 0 in the ring's reply shift register reaches scan_out[0], which carries data only in shift mode, where both clocks run from the tester at 10 ns, in phase, and the hop is timed"
