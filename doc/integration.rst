@@ -155,7 +155,7 @@ after it, and every minimum is 0 ps.
      - 5 ns
      - 5 ns
    * - ``scan_in``, ``scan_out``
-     - ``clk``
+     - ``clk``, and ``ring_clk`` for ``scan_out[0]`` in shift
      - 66.7 ps, no data
      - 5 ns
      - 1 ns, no data
@@ -307,7 +307,7 @@ alone. Release 2.0's tile has 4,310 flops against 6,217, in six chains of
    * - shift
      - 1
      - 1
-     - ``clk`` and ``ring_clk`` at 100 MHz
+     - ``clk`` and ``ring_clk`` at 100 MHz, in phase
    * - capture
      - 0
      - 1
@@ -322,7 +322,8 @@ alone. Release 2.0's tile has 4,310 flops against 6,217, in six chains of
 reset directly. It holds ``rst_n`` and ``ring_rst_n`` high through shift
 and may pulse them low in capture. Chain 0 of the top ends in the ring's
 flops on ``ring_clk``, behind a lockup latch, so both clocks must be
-pulsed in shift. Capture is not at speed: the patterns are stuck-at
+pulsed in shift, and in phase, because sign-off times that hop with the
+two clocks' rising edges together. Capture is not at speed: the patterns are stuck-at
 patterns, and pulsing one clock a pattern keeps every path between the
 two clocks out of capture.
 

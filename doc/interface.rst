@@ -245,9 +245,10 @@ then 16 data bits, bit 15 first. A read returns the register's value,
 with unused bits as 0. A write returns 0. The reply starts some cycles
 after the command's last bit, because the command crosses into the core
 clock and back. The master waits for the reply's last bit before it sends
-the next command. A command that starts earlier is ignored, as the
-receiver takes no bits from the command's last bit to the end of its
-reply.
+the next command. The receiver takes no bits from the command's last bit
+to the edge that samples the reply's last bit, so a command that starts
+earlier is lost, and any of its bits after that edge are taken as a new
+command.
 
 After ``ring_rst_n`` is released, the receiver is live for a command
 whose start bit is sampled on the first rising edge of ``ring_clk`` at
@@ -287,8 +288,8 @@ Registers
    * - 0x03
      - ``REVISION``
      - R
-     - 0x2100
-     - bits 15:8 the base release (0x21), bits 7:0 the metal revision
+     - 0x2200
+     - bits 15:8 the base release (0x22), bits 7:0 the metal revision
        (0x00); from release 2.1, read-only and fixed by the layout
    * - 0x04, 0x05
      - ``PIXELS_IN``
@@ -337,9 +338,9 @@ read 0x03 as 0.
 ``REVISION`` holds no flops. Each of its bits comes from a tie cell, so a
 read returns the same value in every state, also straight after either
 reset, and a write to 0x03 changes nothing. Its high byte names the base
-layers (0x21 for release 2.1) and its low byte counts the metal-only
-changes made on them (0x00 for the base itself). Software should compare
-the whole 16 bits.
+layers (0x21 for release 2.1, 0x22 for release 2.2) and its low byte
+counts the metal-only changes made on them (0x00 for the base itself).
+Software should compare the whole 16 bits.
 
 Every counter counts its event one cycle after the event is seen at the
 pins, so a snapshot taken in core cycle ``n`` holds the events of cycles
@@ -408,10 +409,10 @@ reaches the port flops. A core reset also asks for a commit, so
 ``flow_in_ready`` stays low until the commit's copy to the tiles has
 ended (75 cycles in the top bench's reset runs), and the first flow-in
 transfer is taken in the first cycle in which it is high. The ring domain
-goes on. A ring command waiting for the core
-is executed after the core reset ends, against the reset values. One
-whose execution the reset interrupted is executed again, and its reply
-gives the value read the second time.
+goes on. A ring command that the core executed before the reset is not
+executed again, and its reply gives what it read. One that the reset
+interrupted, or that was waiting for the core, is executed after the
+reset ends, against the reset values.
 
 With ``test_mode`` at 1 the synchronizers are bypassed, so the port flops
 and the logic behind them take a reset from the pin two ``clk`` edges
@@ -566,7 +567,10 @@ Release notes
 -------------
 
 Release 1.1 added ``OUT_STALLS`` (Registers), and release 2.1 added
-``REVISION`` at 0x03. Release 2.0 changes no
+``REVISION`` at 0x03. In release 2.2 the ring receiver takes no bits up
+to the edge that samples the reply's last bit (Ring), a command that the
+core executed before a core reset is not executed again (Resets), and
+``REVISION`` reads 0x2200. Release 2.0 changes no
 port, register, transfer rule or budget in this note. Its tiles have a
 shorter costing pipeline, so each result leaves the tile, and the top,
 three core cycles earlier after its window is complete; no rule here

@@ -285,7 +285,7 @@ and release 2.0 builds it with the rest of the RTL.
 Revision
 --------
 
-``REVISION`` (0x03) reads 0x2100 in release 2.1. ``wmf_revision``, beside
+``REVISION`` (0x03) reads 0x2200 in release 2.2. ``wmf_revision``, beside
 the register block, holds one pair of kit tie cells for each of its 16
 bits, a tie-high and a tie-low, and draws the bit's net from the one that
 gives its value. The read multiplexer takes the 16 nets like any other
@@ -294,7 +294,7 @@ read term, two cycles after the address, as for the other registers.
 Both cells of every pair are kept through synthesis and layout, and
 synthesis must not fold the constant into the read logic. A later change
 made in metal only can then move any bit's net to the other cell of its
-pair. The base release byte is 0x21 for release 2.1, and the metal
+pair. The base release byte is 0x22 for release 2.2, and the metal
 revision byte starts at 0x00 and counts up with each metal-only change.
 
 Spare cells
@@ -332,7 +332,7 @@ Clocks, resets and modes
    * - ``ring_clk``
      - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
-     - 10 ns
+     - 10 ns, in phase with ``clk``
      - 10 ns, one pulse
 
 The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and
@@ -347,7 +347,8 @@ speed:
 - The tester gives one capture pulse on the shift clocks' 10 ns timing.
   A pattern pulses ``clk`` or ``ring_clk``, never both, so that no path
   between the two domains launches and captures on the same pulse. The
-  ring crossing's hold, which no mode checks, is then never relied on.
+  ring crossing's hold, which neither ``func`` nor capture checks, is
+  then never relied on.
 - The reset synchronizers stay bypassed, so ``rst_n`` and ``ring_rst_n``
   act on the registers behind them in the capture cycle. The tester holds
   both high through shift and may pulse them low in capture to test the
@@ -365,9 +366,17 @@ synchronizes it with ``wmf_sync``, executes the access in one cycle,
 holds the reply in flops and raises an acknowledge level, which the ring
 side synchronizes back. Each side lowers its level after seeing the
 other's, and the ring side raises a new request only once the
-acknowledge is low. The data crossing is qualified by the synchronized
-levels and is bounded by ``set_max_delay`` with a written reason, never
-by a clock group.
+acknowledge is low. A core reset keeps a raised acknowledge until the
+synchronized request falls, so the reply stays held until the ring side
+has loaded it and the command is not executed again. The data crossing is
+qualified by the synchronized levels and is bounded by ``set_max_delay``
+with a written reason, never by a clock group. Shift does not run the
+handshake, so there the bound and the hold exception are left out, and
+chain 0's hop from ``clk`` into ``ring_clk`` and its output
+``scan_out[0]`` are timed against ``ring_clk`` with the two clocks in
+phase. The crossing's ``clk`` flops take their scan input in shift, so
+only the hold of their functional inputs from ``ring_clk`` stays
+excepted there.
 
 Each reset passes through ``wmf_reset_sync`` (two flops, bypassed from
 the pin in test mode). The bypass term, ``test_mode`` AND the pin, is one
