@@ -5,7 +5,7 @@ export PROJECT_ROOT THREADS
 
 .PHONY: all model-test cases cases-check bump-sources-check bench-signoff early-signoff \
         floorplan-check slack-check flow ci signoff release-1-1-reference release-2-0-reference \
-        top-pins-check metal-rehearsal metal-signoff
+        top-pins-check
 
 all: flow
 
@@ -16,7 +16,6 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/glitch.mk
-include tools/metal.mk
 
 # REFERENCE MODEL AND CASES
 model-test:

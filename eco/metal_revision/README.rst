@@ -4,7 +4,9 @@ Metal revision 0x01
 This change moves the metal revision byte of ``REVISION`` (0x03) from 0x00
 to 0x01, so the register reads 0x2101. It is the rehearsal of the
 metal-only path of release 2.1: the routed top of the release is reused
-with every cell and fill cell in place, and only wiring changes.
+with every cell and fill cell in place, and only wiring changes. It runs
+at commit ``26821bb``, on release 2.1's base layers. Release 2.2 has new
+base layers, so the build and CI no longer include it.
 
 Bit 0 of ``REVISION`` is drawn from the tie-low cell of its pair on the
 base layers. The change moves that net to the pair's tie-high cell, and
