@@ -17,13 +17,13 @@ wmf_top,bench_mpx_per_s,719.2
 wmf_top,cell_area_um2,3158.1
 wmf_top,core_area_um2,196970
 wmf_top,die_area_um2,198945
-wmf_top,excepted_endpoints,192
-wmf_top,exceptions,10
-wmf_top,hold_slack_ns,0.001527
+wmf_top,excepted_endpoints,128
+wmf_top,exceptions,11
+wmf_top,hold_slack_ns,0.005838
 wmf_top,max_delays_ns,10.667
 wmf_top,period_ns,0.667
 wmf_top,power_mw,210.481
-wmf_top,setup_slack_ns,0.001106
+wmf_top,setup_slack_ns,0.009913
 wmf_top,synth_cells,9379
 wmf_top,timed_endpoints,19531
 wmf_top,wire_length_um,360072
