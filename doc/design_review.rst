@@ -223,8 +223,9 @@ layouts, and changed the plan's checks and the specification.
        second cycle after a core reset, but the reset's own commit keeps
        flow-in closed until the tables have reached the tiles.
      - low
-     - The interface note gives the commit's wait (75 cycles in the
-       bench's runs) and states the resets in test and shift mode.
+     - The interface note gives the commit's wait (``flow_in_ready``
+       first high on the 77th ``clk`` edge after the release, the 75th
+       in test mode) and states the resets in test and shift mode.
      - Top bench runs ``reset_core`` and ``reset_test_mode``.
      - covered, both pass
 

@@ -85,6 +85,12 @@ Clocks
      - 100 MHz, one pulse a pattern in capture
      - the ring master, or the tester
 
+``clk`` and ``ring_clk`` may run at any ratio at or below their rated
+frequencies. ``ring_clk`` may stop between commands, and ``clk`` while no
+frame is in progress, a ring command then waiting for ``clk``. A ring
+reset with ``clk`` slower than ``ring_clk`` has one limit, given in the
+interface note (Resets).
+
 The port budgets count from the clock's arrival at the register of the
 block nearest the mean arrival of its registers, which each SDC names as
 the reference pin. The flow-in and refined-out port flops sit on an early
@@ -191,7 +197,8 @@ could otherwise hand the core a stray request. After that either reset can
 be applied alone, and what each does to the other domain is given in the
 interface note (Resets). After a core reset the block copies the reset
 values of its configuration to the tiles before it takes the first pixel,
-so ``flow_in_ready`` stays low for about 75 cycles. In test mode both
+so ``flow_in_ready`` is first high on the 77th ``clk`` edge after the
+first edge that samples ``rst_n`` high (the 75th in test mode). In test mode both
 synchronizers are bypassed and the pins act directly.
 
 The ring itself (command and reply frames, registers, commit) is given in
@@ -227,8 +234,8 @@ Release 2.1 is pin-compatible with release 2.0, and the sign-off's frozen
 check compared its ports, pins, pin order and outline with release 2.0's
 routed top. It is a base for later fixes in metal and via layers only:
 
-- ``REVISION`` at 0x03 reads 0x2100, the base release 0x21 and metal
-  revision 0x00 (interface note, Registers). Each bit comes from a tie
+- ``REVISION`` at 0x03 reads the base release and the metal revision
+  (0x2100 in release 2.1, interface note, Registers). Each bit comes from a tie
   cell, so the value is the same after either reset. A later metal-only
   change raises the low byte, and software can tell the layers of a part
   from it.
@@ -245,6 +252,20 @@ routed top. It is a base for later fixes in metal and via layers only:
   y, with channels of 11.664 and 11.880 um. The scan chains keep release
   2.0's lengths.
 
+Release 2.2 keeps release 2.1's ports, pins, pin order, outline, tile,
+spare groups and hand-off files, and the sign-off's frozen check compared
+the first four with release 2.0's routed top. Its top is laid out again
+for a changed ring port:
+
+- ``REVISION`` reads 0x2200.
+- The ring receiver takes no bits up to the edge that samples the reply's
+  last bit, and the master may start the next command on the edge after
+  it (interface note, Ring).
+- A command that the core executed before a core reset is not executed
+  again, and its reply gives what it read (interface note, Resets).
+- In shift the tester drives ``clk`` and ``ring_clk`` in phase (Test),
+  and ``scan_out[0]`` counts from ``ring_clk`` (Port budgets).
+
 Configuration sequence
 ----------------------
 
@@ -255,7 +276,9 @@ Configuration sequence
    commit has been applied.
 
 A new configuration can be written at any time. It takes effect at the
-next frame boundary after the commit.
+next frame boundary after the commit, but a LUT entry written while
+``STATUS`` bit 0 is set may reach the tiles with the commit being
+applied.
 
 Test
 ----

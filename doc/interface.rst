@@ -242,9 +242,10 @@ A command is 26 bits, most significant bit first within each field.
 
 Every command gets a reply of 17 bits on ``ring_out``: a start bit of 1,
 then 16 data bits, bit 15 first. A read returns the register's value,
-with unused bits as 0. A write returns 0. The reply starts some cycles
-after the command's last bit, because the command crosses into the core
-clock and back. The master waits for the reply's last bit before it sends
+with unused bits as 0. A write returns 0. The command crosses into the
+core clock and back, so the reply's start bit is sampled at most 10
+``ring_clk`` cycles plus 8 ``clk`` cycles after the command's last bit,
+while the core is out of reset. The master waits for the reply's last bit before it sends
 the next command. The receiver takes no bits from the command's last bit
 to the edge that samples the reply's last bit, so a command that starts
 earlier is lost, and any of its bits after that edge are taken as a new
@@ -254,7 +255,8 @@ After ``ring_rst_n`` is released, the receiver is live for a command
 whose start bit is sampled on the first rising edge of ``ring_clk`` at
 which ``ring_rst_n`` is sampled high, or later. The release takes two
 cycles, and ``ring_in`` passes through the same number of flops, so such
-a command is received whole.
+a command is received whole. A command that starts before that edge is
+lost, and any of its bits from that edge on are taken as a new command.
 
 Registers
 ---------
@@ -272,19 +274,20 @@ Registers
      - W
      - 0
      - bit 0 asks for a commit, bit 1 takes a counter snapshot, bit 2
-       clears status bit 2; reads as 0
+       clears status bit 2, bits 15:3 are ignored; reads as 0
    * - 0x01
      - ``STATUS``
      - R
      - 0x1
      - bit 0 a commit is pending or being applied, bit 1 a frame is in
-       progress, bit 2 an end-of-frame bit off a line end was seen
+       progress, from its first pixel until its last result has left,
+       bit 2 an end-of-frame bit off a line end was seen
    * - 0x02
      - ``LINE_WIDTH``
      - RW
      - 1920
-     - line width in pixel pairs, 11 bits; a write below 4 stores 4 and
-       above 1920 stores 1920
+     - line width in pixel pairs, 11 bits; a write below 4 stores 4, and
+       one above 1920, taken as 16 bits, stores 1920
    * - 0x03
      - ``REVISION``
      - R
@@ -322,12 +325,14 @@ Registers
      - ``RANGE_LUT[d]``
      - RW
      - ``63 - d``
-     - range weight for ``d`` = address - 0x40, 6 bits
+     - range weight for ``d`` = address - 0x40, 6 bits; a write keeps the
+       low 6 bits
    * - 0x80 to 0x85
      - ``SPATIAL_LUT[c]``
      - RW
      - 15, 12, 10, 7, 6, 4
-     - spatial weight for class ``c`` = address - 0x80, 4 bits
+     - spatial weight for class ``c`` = address - 0x80, 4 bits; a write
+       keeps the low 4 bits
 
 Other addresses read as 0 and ignore writes. The five counters are 32
 bits, wrap, and are cleared by the core reset. A snapshot copies all five
@@ -344,7 +349,9 @@ Software should compare the whole 16 bits.
 
 Every counter counts its event one cycle after the event is seen at the
 pins, so a snapshot taken in core cycle ``n`` holds the events of cycles
-up to ``n - 2``. ``PIXELS_OUT`` counts cycles with ``refined_out_valid``
+up to ``n - 2``. After a core reset the counters count the events seen
+at the pins from the second ``clk`` edge after the first edge that
+samples ``rst_n`` high. ``PIXELS_OUT`` counts cycles with ``refined_out_valid``
 and ``refined_out_ready`` both high, and ``OUT_STALLS`` those with
 ``refined_out_valid`` high and ``refined_out_ready`` low, so
 ``PIXELS_OUT + OUT_STALLS`` equals the number of cycles with
@@ -364,8 +371,10 @@ frame is taken. When no frame is in progress the commit starts at once.
 
 Applying a commit copies ``LINE_WIDTH`` into the working width at its
 start, then sends the 70 LUT entries to every tile, one a cycle, reading
-each register of record as it is sent. Flow-in is held off until the copy
-has ended. The pending bit clears when the copy starts. A commit asked for
+each register of record as it is sent. A LUT entry written while a copy
+runs may or may not reach that copy, since the order of the 70 entries is
+free. The next commit always carries it. Flow-in is held off until the
+copy has ended. The pending bit clears when the copy starts. A commit asked for
 during a copy is applied after it, at the same boundary, so the last
 values written always reach the tiles. A core reset asks for a commit,
 so the reset values reach the tiles before the first frame.
@@ -407,12 +416,16 @@ taken on either port while the core logic is in reset. On refined-out
 the first transfer can be taken in the second cycle after the release
 reaches the port flops. A core reset also asks for a commit, so
 ``flow_in_ready`` stays low until the commit's copy to the tiles has
-ended (75 cycles in the top bench's reset runs), and the first flow-in
-transfer is taken in the first cycle in which it is high. The ring domain
-goes on. A ring command that the core executed before the reset is not
+ended. It is first high on the 77th ``clk`` edge after the first edge that
+samples ``rst_n`` high (the 75th in test mode), unless a commit asked for
+during the copy adds its own copy, and the first flow-in transfer is
+taken in the first cycle in which it is high. The first pixel taken after
+a core reset is pixel 0 of a new frame, so the source restarts its frame.
+The ring domain goes on. A ring command that the core executed before the reset is not
 executed again, and its reply gives what it read. One that the reset
 interrupted, or that was waiting for the core, is executed after the
-reset ends, against the reset values.
+reset ends, against the reset values, unless a ring reset drops it
+first.
 
 With ``test_mode`` at 1 the synchronizers are bypassed, so the port flops
 and the logic behind them take a reset from the pin two ``clk`` edges
@@ -428,8 +441,15 @@ reset must therefore have been low for its minimum length before
 applied alone.
 
 A ring reset drops a command being received and a reply being sent. A
-command whose last bit was received before the ring reset took effect is
-still executed in the core, without a reply. The core domain goes on.
+command whose last bit was sampled at least three ``ring_clk`` edges before
+the first edge that samples ``ring_rst_n`` low is still executed in the
+core, without a reply, if the core is out of reset and ``clk`` is at least
+as fast as ``ring_clk``. Closer to the reset it may or may not be
+executed, and a command still waiting for the end of a core reset is
+dropped. With ``clk`` slower than ``ring_clk``, the first command after a
+ring reset must start at least eight ``clk`` cycles after the first edge
+that samples ``ring_rst_n`` low, so that the core has let go of the
+dropped one. The core domain goes on.
 
 Tile ports
 ----------
