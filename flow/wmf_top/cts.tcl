@@ -168,6 +168,18 @@ repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 repair_effort normal
 detailed_placement
+
+# SPARE CELLS
+# Legalizing around the tree's buffers moves some registers by up to 12 um
+# (u_bcast.lower_slots[13] in the build of 02ee200, 41.5 um from its group
+# at the end), so the cover is checked again and new groups legalized
+# around.
+source flow/wmf_top/spare_cover.tcl
+set spare_sites [spare_sites_beyond $SPARE_CHECK_RADIUS c]
+if {[llength $spare_sites]} {
+  source flow/common/spares.tcl
+  detailed_placement
+}
 check_placement -verbose
 
 # CHECKS AND REPORTS

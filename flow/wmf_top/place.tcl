@@ -48,16 +48,7 @@ puts "revision ties kept: $kept_ties"
 # the registers to move in the final placement. The first placement is then
 # undone, and the logic places around the fixed groups.
 set dbu [$block getDbUnitsPerMicron]
-proc write_registers {path} {
-  global block dbu
-  set channel [open $path w]
-  foreach inst [$block getInsts] {
-    if {![regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-    set box [$inst getBBox]
-    puts $channel "[$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]"
-  }
-  close $channel
-}
+source flow/wmf_top/spare_cover.tcl
 
 global_placement -timing_driven -density $PLACE_DENSITY
 write_registers $build/spare_registers.txt
@@ -99,28 +90,7 @@ global_placement -timing_driven -density $PLACE_DENSITY
 # Registers that the timing-driven placement took further than
 # SPARE_CHECK_RADIUS from every group get groups of their own, which the
 # legalization below makes room for.
-write_registers $build/spare_registers.txt
-set channel [open $build/spare_groups.txt w]
-foreach site $spare_sites {
-  lassign $site group
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![string match spare_${group}_* [$inst getName]]} continue
-    set box [$inst getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    incr count
-  }
-  puts $channel "$group [expr {$x / $count}] [expr {$y / $count}]"
-}
-close $channel
-set spare_sites {}
-foreach line [split [exec python3 flow/wmf_top/spare_sites.py $build/spare_registers.txt $build/spare_groups.txt \
-    --radius $SPARE_CHECK_RADIUS --prefix p --new-only] "\n"] {
-  if {[llength $line] == 3} { lappend spare_sites $line }
-}
+set spare_sites [spare_sites_beyond $SPARE_CHECK_RADIUS p]
 if {[llength $spare_sites]} { source flow/common/spares.tcl }
 
 # Both placers keep every other cell out of a region, which would push the
@@ -147,6 +117,16 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_MARGIN
 detailed_placement
+
+# Legalization moves some registers beside the macros by up to 11 um from
+# where global placement left them (u_lb2_even.enable, 41.1 um from its
+# group in the build of 02ee200), so the cover is checked again on the
+# legal placement, and groups added there are legalized around.
+set spare_sites [spare_sites_beyond $SPARE_CHECK_RADIUS q]
+if {[llength $spare_sites]} {
+  source flow/common/spares.tcl
+  detailed_placement
+}
 
 # CHECKS AND REPORTS
 check_placement -verbose
