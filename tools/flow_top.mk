@@ -74,7 +74,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/stamps/4_scan
 	$(call top_logged,$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/common/scan_swap.tcl,4_scan)
 
 # PLACEMENT
-TOP_PLACE_IN := $(TOP_BUILD)/4_scan.odb flow/$(TOP)/place.tcl flow/common/spares.tcl flow/common/spare_cells.tcl flow/$(TOP)/spare_sites.py \
+TOP_PLACE_IN := $(TOP_BUILD)/4_scan.odb flow/$(TOP)/place.tcl flow/$(TOP)/spare_cover.tcl flow/common/spares.tcl flow/common/spare_cells.tcl flow/$(TOP)/spare_sites.py \
   flow/common/scan_stitch.tcl flow/common/check_clock_gates.tcl flow/common/report_timing.tcl $(TOP_COMMON)
 
 $(TOP_BUILD)/stamps/5_place: $(TOP_PLACE_IN) FORCE
@@ -86,7 +86,8 @@ $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def &: $(TOP_BUILD)/stamps/5_place
 
 # CLOCK TREE
 TOP_LAYOUT_COMMON := flow/common/corners.tcl tools/pnr_hooks.tcl flow/common/report_timing.tcl $(TOP_COMMON)
-TOP_CTS_IN := $(TOP_BUILD)/5_place.odb flow/$(TOP)/cts.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/clock_arrival.tcl $(TOP_LAYOUT_COMMON)
+TOP_CTS_IN := $(TOP_BUILD)/5_place.odb flow/$(TOP)/cts.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/clock_arrival.tcl \
+              flow/$(TOP)/spare_cover.tcl flow/common/spares.tcl flow/common/spare_cells.tcl flow/$(TOP)/spare_sites.py $(TOP_LAYOUT_COMMON)
 
 $(TOP_BUILD)/stamps/6_cts: $(TOP_CTS_IN) FORCE
 	$(call top_stamp,$(TOP_CTS_IN))
