@@ -14,7 +14,7 @@ wmf_tile,timed_endpoints,17502
 wmf_tile,wire_length_um,107709
 wmf_top,bench_cycles,75690
 wmf_top,bench_mpx_per_s,719.2
-wmf_top,cell_area_um2,3158.1
+wmf_top,cell_area_um2,2999.15
 wmf_top,core_area_um2,196970
 wmf_top,die_area_um2,198945
 wmf_top,excepted_endpoints,128
@@ -26,4 +26,4 @@ wmf_top,power_mw,210.481
 wmf_top,setup_slack_ns,0.009913
 wmf_top,synth_cells,9379
 wmf_top,timed_endpoints,19531
-wmf_top,wire_length_um,360072
+wmf_top,wire_length_um,353892
