@@ -114,17 +114,19 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSING
-# The ring command crosses into clk as data qualified by a synchronized
-# request, and the reply back as data qualified by a synchronized
-# acknowledge. Each is bounded to one core period rather than cut, and hold
-# is not checked, because its level settles for two cycles of the capturing
-# clock before the data is read. In shift the handshake does not run, and
-# both clocks come from the tester in phase, so chain 0's hop from clk into
-# ring_clk through its lockup latch is timed as a synchronous path.
+# Shift does not run the ring handshake, and the tester drives both clocks
+# in phase, so there chain 0's hop from clk into ring_clk through its
+# lockup latch is timed as a synchronous path, and the bounds below apply
+# in the other modes only.
 if {$mode ne "shift"} {
+    # The ring command crosses into clk as data qualified by a synchronized
+    # request level, so its delay is bounded to one core period rather than cut.
     set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $core_period
+    # The request level settles for two clk cycles before the command is read, so hold is not checked.
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    # The reply crosses back as data qualified by a synchronized acknowledge, with the same bound.
     set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
+    # The acknowledge settles for two ring_clk cycles before the reply is shifted out, so hold is not checked.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 } else {
     # With scan_en at 1 every scan flop takes SI, so the D inputs of the
