@@ -435,3 +435,51 @@ Each level's own record in this folder gives the paths and the causes.
      - 0
      - 3,118
      - ``release_2_1.rst``
+   * - top
+     - 02ee200
+     - development build, ring repairs, sign-off slack check with the
+       shift-mode constraints of 9a22373
+     - +9.9 / 0 (flow +20.1 / 0)
+     - +5.8 (flow +5.1)
+     - 0
+     - 0
+     - 3,164 (flow)
+     - ``ring_repairs.rst``
+   * - top
+     - 0ed2b0e
+     - release run, stopped after the spare check failed (two registers at 41.1 um
+       after legalization); spare cover checked again in 6667d22
+     - flow +20.1 / 0
+     - flow +5.1
+     - 0
+     - 0
+     - 3,164 (flow)
+     - ``release_2_2.rst``
+   * - top
+     - d469a93
+     - development build, spare cover checked after both legalizations,
+       sign-off placement and routing checks with ``--record``
+     - flow +20.1 / 0
+     - flow +5.5
+     - 0
+     - 0
+     - 2,999
+     - ``release_2_2.rst``
+   * - tile
+     - a4581de
+     - release run, sign-off with ``--release``
+     - +7.6 / 0
+     - +4.3
+     - 21 tracks
+     - 0
+     - 3,669
+     - ``release_2_2.rst``
+   * - top
+     - a4581de
+     - release run, sign-off with ``--release``
+     - +3.5 / 0
+     - +5.6
+     - 0
+     - 0
+     - 2,999
+     - ``release_2_2.rst``
