@@ -98,9 +98,8 @@ branch of the block's tree. The source of flow-in has no pipeline stage
 of its own, so it must be clocked with the port flops' arrival. The
 arrivals below are those that ``make handoff`` writes for each corner
 (``wmf_top_clock_CORNER.txt``), with the router's extraction of release
-2.0's layout (README, Release 2.0). Against release 1.1 the tiles'
-clock pins are reached about 23 ps earlier at SS, and the flow-in port
-flops lead the registers' mean by 19.4 to 20.5 ps at SS.
+2.2's layout (README, Release 2.2). The flow-in port flops lead the
+registers' mean by 18.9 to 22.1 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -110,25 +109,25 @@ flops lead the registers' mean by 19.4 to 20.5 ps at SS.
      - TT
      - FF
    * - mean of the top's registers, to which the budgets count
-     - 474.8
-     - 366.0
-     - 304.7
+     - 466.5
+     - 366.4
+     - 309.8
    * - flow-in port flops
-     - 454.3 to 455.4
-     - 349.7 to 350.9
-     - 290.6 to 292.1
+     - 444.4 to 447.6
+     - 346.6 to 348.9
+     - 290.2 to 292.2
    * - refined-out port flops
-     - 476.6 to 480.1
-     - 366.7 to 369.5
-     - 305.0 to 308.0
+     - 460.9 to 462.5
+     - 363.8 to 365.3
+     - 308.3 to 309.5
    * - tile clock pins (each tile adds its own tree behind the pin)
-     - 286.2 to 305.0
-     - 227.4 to 240.4
-     - 190.6 to 203.6
+     - 288.4 to 303.4
+     - 227.7 to 243.2
+     - 193.4 to 208.6
    * - SRAM clock pins
-     - 511.8 to 519.1
-     - 386.7 to 399.8
-     - 316.2 to 332.8
+     - 493.4 to 500.2
+     - 384.7 to 390.2
+     - 323.3 to 327.7
 
 Port budgets
 ------------
@@ -388,7 +387,7 @@ Current and drop
 ~~~~~~~~~~~~~~~~
 
 The figures below are the sign-off's power and static drop checks of each
-level in release 2.1's run (README, Release 2.1), at TT and 0.7 V, with
+level in release 2.2's run (README, Release 2.2), at TT and 0.7 V, with
 switching activity from the workload run of each level's bench (``stream``
 for the tile, ``workload`` for the top, 1.5 GHz). The activity comes from
 a run without cell delays, so glitch power is left out. The top's power
@@ -404,26 +403,25 @@ run, and the eight SRAMs from their view.
      - static drop, ``VDD`` / ``VSS``
      - limit
    * - ``wmf_tile``, alone, fed at its M6 pins
-     - 11.10 mW (release 2.0: 11.09 mW)
+     - 11.10 mW
      - 15.9 mA
      - 0.258% / 0.247% (1.81 / 1.73 mV)
      - 0.5%
    * - ``wmf_top``, fed at the bumps above, tiles included
-     - 209.95 mW, of which 133.2 mW in the tiles and 65.4 mW in the SRAMs
-       (release 2.0: 210.50 mW)
-     - 299.9 mA, about 2.9 mA a bump
-     - 1.81% / 1.86% (12.7 / 13.0 mV)
+     - 209.60 mW, of which 133.2 mW in the tiles and 65.4 mW in the SRAMs
+       (release 2.1: 209.95 mW)
+     - 299.4 mA, about 2.9 mA a bump
+     - 1.82% / 2.05% (12.7 / 14.4 mV)
      - 2.5%
 
 The two drops add: the top's analysis gives the drop from the bumps to
 each tile's supply pins, with each tile loaded with its own run's power
 at its pins, and the tile's own analysis, fed ideally at those pins, gives
 the drop inside it. The worst cell inside a tile therefore sees at most
-the sum, 2.07% on ``VDD`` and 2.11% on ``VSS``, within the 3.0% that the
+the sum, 2.08% on ``VDD`` and 2.30% on ``VSS``, within the 3.0% that the
 two limits allow together. The top's worst points lie at an SRAM pin
-(``VDD``) and at a cell by the north edge (``VSS``), not at a tile, so the
-sum overstates the drop at any one tile. Release 2.0's run gave 1.93% /
-2.03% at the top.
+(``VDD``) and at an SRAM's clock buffer by the north edge (``VSS``), not
+at a tile, so the sum overstates the drop at any one tile.
 
 What is not signed off
 ----------------------
