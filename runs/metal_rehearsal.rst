@@ -92,3 +92,6 @@ What was not done
   stage (``connect INSTANCE/PIN to net NET`` in the change file) and was
   not rehearsed.
 - The rehearsal's hand-off views were not written.
+- The run with ``--record`` for ``wmf_top_metal`` did not land, so the
+  record check stays open. Release 2.2 has new base layers, and the
+  rehearsal stays at commit ``26821bb``, outside the build and CI.
