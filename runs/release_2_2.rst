@@ -20,7 +20,9 @@ was moved to commit 5d50c03 (2 min, every view read back). At a4581de it
 had stopped on the top's ``func`` SDC with "no single reason in
 constraints/wmf_top.sdc" for the four ring crossing exceptions, which the
 mode test had left under one comment. 5d50c03 gives each its own reason
-again and changes nothing else.
+again and changes nothing else. ``make flow THREADS=4`` at 5d50c03 gave
+the same final DEF and GDS of both levels, byte for byte, as the release
+run.
 
 What changed
 ------------
