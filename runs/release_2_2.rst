@@ -22,7 +22,9 @@ constraints/wmf_top.sdc" for the four ring crossing exceptions, which the
 mode test had left under one comment. 5d50c03 gives each its own reason
 again and changes nothing else. ``make flow THREADS=4`` at 5d50c03 gave
 the same final DEF and GDS of both levels, byte for byte, as the release
-run.
+run, and ``signoff run --only exceptions,constrained,sdc`` on those
+databases at 5d50c03 passed with the same 11 exceptions over 128
+endpoints.
 
 What changed
 ------------
